@@ -519,7 +519,17 @@ its north end, the pattern compare and the trigger registers. The spine holds
 the LMS (at its centre), the gather adders and the wrap register. Buses that run
 the length of the die (sample distribution, configuration and taps) use M6 over
 the tile rows and drop into the spine at each tile's pins, so that the spine's
-own tracks serve the tile connections.
+own tracks serve the tile connections. Each such bit runs as one wire with one
+buffer in the spine at each tile column that it reaches, chained outward from
+its driver, so that any cut across the die crosses it once. The LMS selects the
+accumulator that an APB read addresses, so that 16 bits return to the register
+bank instead of all 96.
+
+The tile's abstract blocks M1 to M5 over the whole tile. The top reads a copy of
+it without the M5 obstruction and blocks M5 over each tile with a routing
+blockage of the same size, because the global router halves M6 over a macro
+whose abstract blocks the layer below, and M6 is the only horizontal layer over
+the tile rows. The detailed router sees the same keep-out either way.
 
 Pins and layers
 ~~~~~~~~~~~~~~~

@@ -33,9 +33,16 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 	  $(TOP_ORFS_RESULTS)/1_2_yosys.v > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
 
+# Copy the tile's LEF without its M5 obstruction
+# The floorplan blocks M5 over each tile instead, so that the global router sees M6 over the tiles whole.
+$(TOP)/rems_tile_route.lef: $(TOP_VIEW_DIR)/rems_tile.lef
+	@mkdir -p $(TOP)
+	awk '/^  OBS/ {obs = 1} /^  END/ {obs = 0} obs && /^    LAYER/ {skip = ($$2 == "M5")} !(obs && skip)' $< > $@
+	@grep -q 'LAYER M5' $< && ! awk '/^  OBS/,/^  END/' $@ | grep -q 'LAYER M5' || { echo "no M5 obstruction removed from $<"; exit 1; }
+
 # Own stages
-$(TOP)/floorplan.sum: $(TOP)/synth.v $(TOP_VIEWS) FORCE
-	$(call stamp,$@,$(TOP)/synth.v $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/floorplan_top.tcl,$(TOP_VIEW_DIR))
+$(TOP)/floorplan.sum: $(TOP)/synth.v $(TOP_VIEWS) $(TOP)/rems_tile_route.lef FORCE
+	$(call stamp,$@,$(TOP)/synth.v $(TOP_VIEWS) $(TOP)/rems_tile_route.lef $(TOP_STAGES) flow/scripts/floorplan_top.tcl,$(TOP_VIEW_DIR))
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
 	$(call openroad_stage,rems_trig,flow/scripts/floorplan_top.tcl,$(TOP)/floorplan.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR))
 
@@ -50,7 +57,7 @@ $(TOP)/scan.odb: $(TOP)/scan.sum
 	$(call openroad_stage,rems_trig,flow/scripts/scan_swap.tcl,$(TOP)/scan.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR))
 
 $(TOP)/global_place.sum: $(TOP)/scan.odb FORCE
-	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/global_place_top.tcl flow/scripts/scan_stitch_top.tcl)
+	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/global_place_top.tcl flow/scripts/scan_stitch_top.tcl flow/scripts/broadcast_top.tcl)
 $(TOP)/global_place.odb: $(TOP)/global_place.sum
 	$(call openroad_stage,rems_trig,flow/scripts/global_place_top.tcl,$(TOP)/global_place.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR))
 
@@ -60,12 +67,12 @@ $(TOP)/placed.odb: $(TOP)/placed.sum
 	$(call openroad_stage,rems_trig,flow/scripts/detail_place_top.tcl,$(TOP)/placed.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR))
 
 $(TOP)/cts.sum: $(TOP)/placed.odb FORCE
-	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/clock_tree_top.tcl)
+	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/clock_tree_top.tcl flow/scripts/hold_top.tcl)
 $(TOP)/cts.odb: $(TOP)/cts.sum
 	$(call openroad_stage,rems_trig,flow/scripts/clock_tree_top.tcl,$(TOP)/cts.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR))
 
 $(TOP)/global_route.sum: $(TOP)/cts.odb FORCE
-	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/global_route_top.tcl)
+	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/global_route_top.tcl flow/scripts/hold_top.tcl)
 $(TOP)/global_route.odb: $(TOP)/global_route.sum
 	$(call openroad_stage,rems_trig,flow/scripts/global_route_top.tcl,$(TOP)/global_route.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR))
 

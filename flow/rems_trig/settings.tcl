@@ -24,6 +24,9 @@ set pass_repeater BUFx4f_ASAP7_75t_L
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Broadcast trunk buffer
+set trunk_buffer BUFx4f_ASAP7_75t_L
+
 # Global placement
 set place_density 0.60
 
@@ -53,8 +56,14 @@ set tile_clock_buffer BUFx24_ASAP7_75t_L
 set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# Global route
-set routing_adjustment 0.25
+# Delay cells for short paths, with their delay at the fast corner and a light load (ps)
+set short_path_cells {HB1xp67_ASAP7_75t_L 12 HB2xp67_ASAP7_75t_L 18 HB3xp67_ASAP7_75t_L 25 HB4xp67_ASAP7_75t_L 32}
+set short_path_rounds 4
+
+# Global route derating by layer
+# M2 in the spine and the end zones gives most of its tracks to the cells' pins, while M6 and M7 over the tile
+# rows carry long straight buses and no pins.
+set routing_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.25 M6 0.1 M7 0.1}
 
 # Filler and decap cells, largest first
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L

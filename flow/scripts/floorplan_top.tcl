@@ -7,7 +7,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_flavours {
   read_lef $platform_dir/lef/asap7sc7p5t_28_[string range $vt 0 end-2]_1x_220121a.lef
 }
-read_lef $tile_views/rems_tile.lef
+read_lef $build_dir/rems_tile_route.lef
 read_verilog $build_dir/synth.v
 link_design rems_trig
 read_sdc flow/constraints/rems_trig_func.sdc
@@ -75,6 +75,39 @@ for {set j 0} {$j < 12} {incr j} {
   puts [format "Tile %2d %-20s %s at %.3f %.3f" $j [$tile getName] [$tile getOrient] \
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
+
+# Block M5 over each tile in the top
+# The top reads the tile's LEF without its M5 obstruction and blocks the same area here. The global router
+# halves M6 over a macro whose LEF blocks M5 below it (M6 resources 1,210,623 with the tiles against 1,999,131
+# without), and M6 is the only horizontal layer over the tile rows. A routing blockage keeps the detailed router
+# off the tile's M5 all the same.
+set m5 [[ord::get_db_tech] findLayer M5]
+set file [open $tile_views/rems_tile.lef]
+set tile_lef [read $file]
+close $file
+if {![regexp {\n  OBS\n.*?\n    LAYER M5 ;\n\s*RECT\s+([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ;} $tile_lef -> x0 y0 x1 y1]} {
+  error "$tile_views/rems_tile.lef has no M5 obstruction"
+}
+dict for {j tile} $tiles {
+  set box [$tile getBBox]
+  set left [expr {[$box xMin] + [ord::microns_to_dbu $x0]}]
+  set right [expr {[$box xMin] + [ord::microns_to_dbu $x1]}]
+  switch [$tile getOrient] {
+    R0 {
+      set bottom [expr {[$box yMin] + [ord::microns_to_dbu $y0]}]
+      set top [expr {[$box yMin] + [ord::microns_to_dbu $y1]}]
+    }
+    MX {
+      set bottom [expr {[$box yMax] - [ord::microns_to_dbu $y1]}]
+      set top [expr {[$box yMax] - [ord::microns_to_dbu $y0]}]
+    }
+    default {
+      error "tile $j has orientation [$tile getOrient]"
+    }
+  }
+  odb::dbObstruction_create $block $m5 $left $bottom $right $top
+}
+puts "Blocked M5 over [dict size $tiles] tiles"
 
 # Cut the rows under the tiles
 # Without rows, the tiles and a halo of one micron around them are closed to every placer. The halo keeps

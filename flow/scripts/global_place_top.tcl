@@ -16,6 +16,9 @@ global_placement -timing_driven -routability_driven -density $place_density -kee
 # Stitch the top's scan chains
 source flow/scripts/scan_stitch_top.tcl
 
+# Chain the broadcasts along the spine
+source flow/scripts/broadcast_top.tcl
+
 # Buffer the ports
 buffer_ports -inputs -outputs
 estimate_parasitics -placement

@@ -14,7 +14,9 @@ set_false_path -from [get_ports scan_en]
 # The tiles block M1 to M5, so over the tile rows the top has only M6 and M7. The stage stops on any overflow,
 # with the congestion report written.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_report_file $build_dir/congestion.rpt -verbose
 
@@ -24,16 +26,28 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair on the global routes
-global_route -start_incremental
-repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-set_dont_use [get_lib_cells $hold_cells]
-detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt
-global_connect
+# Repair on the global routes, then route again from the start
+# The incremental reroute stopped on a gcell edge whose usage had wrapped below zero (GRT-0229, usage 65535 at
+# the east zone), so the repaired design is routed afresh, which takes about a minute without overflow. A fresh
+# route moves the clock's leaf wires and the long nets, and the first reroute left setup 100 ps worse than the
+# repair had seen, so the repair runs again on the new routes.
+source flow/scripts/hold_top.tcl
+for {set pass 1} {$pass <= 2} {incr pass} {
+  puts "Repair pass $pass"
+  repair_design -slew_margin $slew_margin
+  repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use [get_lib_cells $hold_cells]
+  delay_short_paths $hold_margin $short_path_cells $short_path_rounds global_routing
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  set_dont_use [get_lib_cells $hold_cells]
+  detailed_placement -max_displacement $max_displacement
+  global_connect
+  global_route -congestion_report_file $build_dir/congestion_repaired.rpt -verbose
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
 
 estimate_parasitics -global_routing
 report_clock_skew
