@@ -67,12 +67,12 @@ $(TOP)/placed.odb: $(TOP)/placed.sum
 	$(call openroad_stage,rems_trig,flow/scripts/detail_place_top.tcl,$(TOP)/placed.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR))
 
 $(TOP)/cts.sum: $(TOP)/placed.odb FORCE
-	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/clock_tree_top.tcl flow/scripts/hold_top.tcl)
+	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/clock_tree_top.tcl flow/scripts/repair_top.tcl)
 $(TOP)/cts.odb: $(TOP)/cts.sum
 	$(call openroad_stage,rems_trig,flow/scripts/clock_tree_top.tcl,$(TOP)/cts.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR))
 
 $(TOP)/global_route.sum: $(TOP)/cts.odb FORCE
-	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/global_route_top.tcl flow/scripts/hold_top.tcl)
+	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/global_route_top.tcl flow/scripts/repair_top.tcl)
 $(TOP)/global_route.odb: $(TOP)/global_route.sum
 	$(call openroad_stage,rems_trig,flow/scripts/global_route_top.tcl,$(TOP)/global_route.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR))
 
@@ -82,11 +82,18 @@ $(TOP)/route.sum: $(TOP)/global_route.odb FORCE
 $(TOP)/route.odb: $(TOP)/route.sum
 	$(call openroad_stage,rems_trig,flow/scripts/detail_route.tcl,$(TOP)/route.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
 
+# Repair of the last misses on the routed database
+$(TOP)/eco.sum: $(TOP)/route.odb FORCE
+	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/eco_top.tcl flow/scripts/repair_top.tcl)
+$(TOP)/eco.odb: $(TOP)/eco.sum
+	$(call openroad_stage,rems_trig,flow/scripts/eco_top.tcl,$(TOP)/eco.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
+	@grep '^eco' $(TOP)/eco.log
+
 # Fill and final database
-$(TOP)/final.sum: $(TOP)/route.odb FORCE
+$(TOP)/final.sum: $(TOP)/eco.odb FORCE
 	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/finish.tcl)
 $(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.sum
-	$(call openroad_stage,rems_trig,flow/scripts/finish.tcl,$(TOP)/final.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR) SOURCE_STAGE=route)
+	$(call openroad_stage,rems_trig,flow/scripts/finish.tcl,$(TOP)/final.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR) SOURCE_STAGE=eco)
 
 # GDS with the routed tile
 # The tiles' cells come from the tile's own GDS, and the technology file lists the tile's LEF after the cells'.
@@ -100,7 +107,7 @@ $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds
 	@grep -E '^\[(ERROR|WARNING)\]' $(TOP)/gds.log || true
 	@tail -1 $(TOP)/gds.log
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-route top-final top-gds top-early ci-early-top
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-route top-eco top-final top-gds top-early ci-early-top
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
@@ -108,6 +115,7 @@ top-place: $(TOP)/placed.odb
 top-cts: $(TOP)/cts.odb $(TOP)/cts_timing.rpt
 top-global-route: $(TOP)/global_route.odb $(TOP)/global_route_timing.rpt
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb $(TOP)/final_timing.rpt
 top-gds: $(TOP)/final.gds
 

@@ -139,6 +139,16 @@ and the fix.
      - 0
      - 2,329 um2 (cells)
      - 08_make_signoff_clean_checkout
+   * - Top global route, trunks and M5 blockage
+     - top
+     - global route
+     - -51.2 ps
+     - -142.4 ps
+     - -19.2 ps
+     - 0
+     - not run
+     - 3,158 um2
+     - 09_top_global_route
 
 The pictures are ``rems_tile_final.png`` (the routed tile),
 ``rems_trig_cts.png`` (the top after its clock tree),

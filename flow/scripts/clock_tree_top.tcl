@@ -123,7 +123,7 @@ set_false_path -from [get_ports scan_en]
 # Repair setup, then hold, at both corners
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
-source flow/scripts/hold_top.tcl
+source flow/scripts/repair_top.tcl
 delay_short_paths $hold_margin $short_path_cells $short_path_rounds placement
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use [get_lib_cells $hold_cells]

@@ -31,17 +31,10 @@ report_tns
 # the east zone), so the repaired design is routed afresh, which takes about a minute without overflow. A fresh
 # route moves the clock's leaf wires and the long nets, and the first reroute left setup 100 ps worse than the
 # repair had seen, so the repair runs again on the new routes.
-source flow/scripts/hold_top.tcl
+source flow/scripts/repair_top.tcl
 for {set pass 1} {$pass <= 2} {incr pass} {
   puts "Repair pass $pass"
-  repair_design -slew_margin $slew_margin
-  repair_timing -setup -setup_margin $setup_margin
-  unset_dont_use [get_lib_cells $hold_cells]
-  delay_short_paths $hold_margin $short_path_cells $short_path_rounds global_routing
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-  set_dont_use [get_lib_cells $hold_cells]
-  detailed_placement -max_displacement $max_displacement
-  global_connect
+  repair_top_timing global_routing
   global_route -congestion_report_file $build_dir/congestion_repaired.rpt -verbose
   estimate_parasitics -global_routing
   report_worst_slack -max

@@ -1,0 +1,70 @@
+# Top routed ECO
+
+source flow/scripts/load.tcl
+source flow/scripts/repair_top.tcl
+set ::clock_tree_built 1
+read_db $build_dir/route.odb
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set_thread_count $::env(ROUTE_THREADS)
+
+# Rename each net that shares its name with an instance
+# The delay cells and their nets were given the same name. In the SPEF an inner node of such a net (name:20)
+# then reads as a pin of the instance, and STA drops it (STA-1652).
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "Renamed $renamed nets"
+
+# Extract, then read the constraints
+# The SDC counts the port delays from the propagated clocks, so the parasitics come first.
+extract_routed_parasitics route
+read_sdc flow/constraints/${level}_func.sdc
+
+# Leave scan enable free, but time nothing from it
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# Count what is left on the extracted parasitics
+# Each path group gives its worst path, and the least slack of them is reported.
+proc worst_slack {corner kind} {
+  set slacks [lmap path [find_timing_paths -corner $corner -path_delay $kind] {get_property $path slack}]
+  return [tcl::mathfunc::min {*}$slacks]
+}
+proc report_misses {label} {
+  global corners
+  foreach corner $corners {
+    puts [format "eco %s at %s: setup %.1f ps, hold %.1f ps" $label $corner \
+      [worst_slack $corner max] [worst_slack $corner min]]
+  }
+}
+report_misses before
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Repair setup, then hold, on the extracted parasitics
+# New and changed nets have no parasitics until they are routed, so the repair sees them as short.
+repair_top_timing extracted
+
+# Route every signal again
+# The incremental global route stops on GRT-0229 at the top, so the ECO routes afresh from a new global route,
+# and legalization may move routed cells.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build_dir/congestion_eco.rpt -verbose
+detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+report_design_area
+write_stage eco

@@ -1,0 +1,80 @@
+# Timing repair of the top
+
+# Delay each failing hold path on its first wire, in front of the load that it takes
+# The chains are stitched by location, so a shift path can join two registers whose clocks differ by more than
+# 100 ps at the fast corner, and a tile beside the LMS reaches its row sum through a short wire. repair_timing
+# put its delay cells on a register's output, which also drives functional logic, or inside the LMS adder and
+# the pattern compare, which long paths share, and those paths then missed setup by up to 130 ps. A delay cell
+# is about three times slower at the slow corner than at the fast one. A cell in front of the first load of
+# the short path delays only the paths through that load, and it is placed only where that load's setup slack
+# covers the cell's slow delay.
+proc delay_short_paths {hold_margin delay_cells rounds parasitics} {
+  global setup_margin
+  set inserted 0
+  set skipped 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set failing [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $hold_margin] {
+      set shortfall [expr {[get_property $path slack] - $hold_margin}]
+      set start_cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+      set load ""
+      foreach point [lrange [get_property $path points] 1 end] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "input" && [get_cells -quiet -of_objects $pin] ne $start_cell} {
+          set load $pin
+          break
+        }
+      }
+      if {$load eq ""} {
+        continue
+      }
+      set key [get_full_name $load]
+      if {![dict exists $failing $key] || [lindex [dict get $failing $key] 1] > $shortfall} {
+        dict set failing $key [list $load $shortfall]
+      }
+    }
+    set count 0
+    dict for {key entry} $failing {
+      lassign $entry pin shortfall
+      set cell [lindex $delay_cells end-1]
+      set delay [lindex $delay_cells end]
+      foreach {candidate candidate_delay} $delay_cells {
+        if {$candidate_delay >= -$shortfall} {
+          set cell $candidate
+          set delay $candidate_delay
+          break
+        }
+      }
+      set setup_slack [get_property [find_timing_paths -through $pin -path_delay max] slack]
+      if {$setup_slack ne "" && $setup_slack < 3.5 * $delay + $setup_margin} {
+        incr skipped
+        continue
+      }
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_delay -net_name hold_wire
+      incr count
+    }
+    if {$count == 0} {
+      break
+    }
+    incr inserted $count
+    puts "Round $round: delayed $count short paths"
+    if {$parasitics ne "extracted"} {
+      estimate_parasitics -$parasitics
+    }
+  }
+  puts "Delayed $inserted short paths at their first load, skipped $skipped for setup"
+}
+
+# Repair slew and setup, then hold, and legalize
+proc repair_top_timing {parasitics} {
+  global slew_margin setup_margin hold_margin hold_cells short_path_cells short_path_rounds max_displacement
+  repair_design -slew_margin $slew_margin
+  repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use [get_lib_cells $hold_cells]
+  delay_short_paths $hold_margin $short_path_cells $short_path_rounds $parasitics
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  set_dont_use [get_lib_cells $hold_cells]
+  detailed_placement -max_displacement $max_displacement
+  global_connect
+}
