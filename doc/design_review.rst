@@ -92,8 +92,10 @@ and 5 taps, and all passed.
      - The spine is 12 um, and buses along the die run on M6 over the tile
        rows.
      - Top floorplan check (run record 05: spine 11.88 um, channels
-       10.0 um) and the top's congestion map
-     - partly open (the top is not routed yet)
+       10.0 um); global route without overflow once each long bit runs as
+       one wire and the router sees the full M6 over the tiles (run record
+       09); detailed route with no violation (run record 10)
+     - closed
    * - DR-9
      - 2,897 um2 of cells in a 60 x 90 um tile was 53.6% before scan, clock
        tree and repair.
@@ -101,8 +103,9 @@ and 5 taps, and all passed.
      - The tile core is sized at 1.08 times the synthesized cell area over
        52%, so that it lands at 52% after routing, and the top outline
        follows from the tile.
-     - Run record 04 (52.7% after global route)
-     - partly open (the figure after detailed route is still to come)
+     - Run record 04 (52.7% after global route), run record 06 (53.2%
+       after detailed route)
+     - closed
    * - DR-10
      - Choosing the tap count nearest to 25,000 cells could pick six taps
        only to reach a size.

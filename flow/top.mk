@@ -34,15 +34,16 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
 
 # Copy the tile's LEF without its M5 obstruction
-# The floorplan blocks M5 over each tile instead, so that the global router sees M6 over the tiles whole.
-$(TOP)/rems_tile_route.lef: $(TOP_VIEW_DIR)/rems_tile.lef
-	@mkdir -p $(TOP)
+# The floorplan blocks M5 over each tile instead, so that the global router sees M6 over the tiles whole. The
+# copy stays out of the DEF's folder, from which the GDS step reads every LEF.
+$(TOP)/route_lef/rems_tile_route.lef: $(TOP_VIEW_DIR)/rems_tile.lef
+	@mkdir -p $(TOP)/route_lef
 	awk '/^  OBS/ {obs = 1} /^  END/ {obs = 0} obs && /^    LAYER/ {skip = ($$2 == "M5")} !(obs && skip)' $< > $@
 	@grep -q 'LAYER M5' $< && ! awk '/^  OBS/,/^  END/' $@ | grep -q 'LAYER M5' || { echo "no M5 obstruction removed from $<"; exit 1; }
 
 # Own stages
-$(TOP)/floorplan.sum: $(TOP)/synth.v $(TOP_VIEWS) $(TOP)/rems_tile_route.lef FORCE
-	$(call stamp,$@,$(TOP)/synth.v $(TOP_VIEWS) $(TOP)/rems_tile_route.lef $(TOP_STAGES) flow/scripts/floorplan_top.tcl,$(TOP_VIEW_DIR))
+$(TOP)/floorplan.sum: $(TOP)/synth.v $(TOP_VIEWS) $(TOP)/route_lef/rems_tile_route.lef FORCE
+	$(call stamp,$@,$(TOP)/synth.v $(TOP_VIEWS) $(TOP)/route_lef/rems_tile_route.lef $(TOP_STAGES) flow/scripts/floorplan_top.tcl,$(TOP_VIEW_DIR))
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sum
 	$(call openroad_stage,rems_trig,flow/scripts/floorplan_top.tcl,$(TOP)/floorplan.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR))
 

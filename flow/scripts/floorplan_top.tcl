@@ -7,7 +7,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_flavours {
   read_lef $platform_dir/lef/asap7sc7p5t_28_[string range $vt 0 end-2]_1x_220121a.lef
 }
-read_lef $build_dir/rems_tile_route.lef
+read_lef $build_dir/route_lef/rems_tile_route.lef
 read_verilog $build_dir/synth.v
 link_design rems_trig
 read_sdc flow/constraints/rems_trig_func.sdc
