@@ -145,7 +145,8 @@ and 5 taps, and all passed.
      - The specification requires each tile's current from its workload
        power run, applied at its power pins, and fails the analysis if a
        tile draws none.
-     - First full layout pass of the top
+     - Top sign-off run with each tile's current from its own run (run
+       record 10): VSS drops 2.205% against the top's 2%
      - open
 
 The review also found these parts of the plan sound: the adder widths at the

@@ -268,10 +268,15 @@ A sign-off run of the top on its database after the clock tree
 (``signoff run signoff/rems_trig.toml -D stage=cts``) passed the gate-level
 simulation on the synthesized netlist and on that netlist (24 of 24 items).
 
-Not yet run, because the top is not routed: flat timing of the whole design,
-the design figures of the top and of the whole design, and the gate-level
-simulation of the top's routed netlist. Flat timing ran once on the signed-off
-tile inside a top taken after its clock tree, with estimated parasitics, to
-test the script. Its figures inside the tile equal the tile's own sign-off
-(+10.1 ps setup at SS), and it failed, as it should, on that top's
-unrouted paths.
+On the routed top (run record 10), the top's full sign-off run passed the
+gate-level simulation on the synthesized and the final netlists (24 of 24
+items). The scan shift passed on the final top through all sixteen chains
+(986, 205, 848 and 88 flip-flops in the top's own four), and the floorplan
+check passed on the final top. The design figures passed: 0.0% SLVT at the
+top and 0.9% for the whole design of 239,683 cells. Flat timing ran on both
+levels' sign-off netlists and parasitics and failed: setup -12.9 ps at SS
+(the APB crossing's held address through the LMS read select) and hold
+-8.3 ps at FF at 281 pass-through input registers, whose port budget counts
+from the mean clock arrival of all 15,635 registers when the tiles are timed
+flat. Neither level's parasitics hold the coupling between the top's M6 wires
+over a tile and the tile's own M5, so that coupling is not timed by any check.

@@ -149,8 +149,19 @@ and the fix.
      - not run
      - 3,158 um2
      - 09_top_global_route
+   * - Top detailed route, ECO, GDS, sign-off
+     - top
+     - GDS, SIGNOFF OPEN
+     - -21.0 ps
+     - -33.9 ps
+     - +7.0 ps
+     - 0
+     - 0
+     - 2,891 um2 (cells)
+     - 10_top_route_to_gds
 
-The pictures are ``rems_tile_final.png`` (the routed tile),
+The pictures are ``rems_trig_final.png`` (the routed top),
+``rems_tile_final.png`` (the routed tile),
 ``rems_trig_cts.png`` (the top after its clock tree),
 ``rems_tile_global_route.png`` (the tile after global route) and
 ``rems_trig_placed.png`` (the placed top, with the layers above M4 hidden).

@@ -22,9 +22,12 @@ name = "shift"
 sdc = ["flow/constraints/rems_trig_shift.sdc"]
 
 # Twelve copies of the hardened tile
+# The top is laid out with a copy of the tile's LEF that leaves out its M5 obstruction, and with a routing
+# blockage of the same size over each tile in the database, because the global router halves M6 over a macro
+# whose LEF blocks M5. The copy is otherwise the tile's LEF, pins included.
 [[macro]]
 name = "rems_tile"
-lef = "$tile_views/rems_tile.lef"
+lef = "build/rems_trig/route_lef/rems_tile_route.lef"
 gds = "build/rems_tile/final.gds"
 lib = { slow = "$tile_views/rems_tile_ss.lib", typical = "$tile_views/rems_tile_tt.lib", fast = "$tile_views/rems_tile_ff.lib" }
 

@@ -9,35 +9,40 @@ bus crosses the block in exactly two cycles. The block is hardened on ASAP7 as
 twelve identical tiles (`rems_tile`, two symbol positions each) and a top
 (`rems_trig`).
 
-![Placed top: two rows of six tiles, the spine between them, the west and east zones](runs/rems_trig_placed.png)
+![Routed top: two rows of six tiles, the spine between them, the west and east zones](runs/rems_trig_final.png)
 
-The design is **not signed off**. The tile is routed to GDS and its full
-sign-off run gave `SIGNOFF PASS rems_tile` (run 06, on commit 7eb2295). The
-top's clock tree is built on the routed tile's views (run 07), but its global
-route overflows, so the top has no routed database, GDS or sign-off run yet.
-Its open sign-off items stand in `signoff/pending`. The tile and top runs were
-made on the RTL of commit 69649d7 (commit 820cc10 rewrites one line of the tap
-recoder without changing its logic). RTL freeze is not declared, because the
-top's congestion may call for RTL changes.
+The design is **not signed off**. The tile is routed to GDS and its sign-off
+run gave `SIGNOFF PASS rems_tile` (run 06). The top is routed to GDS on the
+routed tile's views (runs 09 and 10): global route without overflow, detailed
+route without violation, and an ECO on the extracted database. Its full
+sign-off run leaves three items open, listed in `signoff/pending`: two setup
+endpoints (-21.0 ps at SS), the port skew of the pass-through registers and
+the clock slew of three tile reset registers, and a VSS drop of 2.205%
+against the top's 2%.
+
+RTL freeze is declared at commit 016d6dd. The tile's RTL is unchanged since
+commit 69649d7 (commit 820cc10 rewrites one line of the tap recoder without
+changing its logic). From here on an RTL change needs a reason from a report,
+a review or a failing test.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +10.1 ps at sign-off; top -73.9 ps (18 endpoints) after its clock tree | runs 06, 07 |
-| Hold at FF | 8 ps uncertainty | tile +4.3 ps at sign-off; top -11.5 ps (1 endpoint) after its clock tree | runs 06, 07 |
+| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +10.1 ps at sign-off; top -21.0 ps (2 of 7,462 endpoints) at sign-off | runs 06, 10 |
+| Hold at FF | 8 ps uncertainty | tile +4.3 ps, top +7.0 ps at sign-off | runs 06, 10 |
 | Throughput | 24 symbols per cycle, no stall | 24.0 (`workload` run) | bench |
 | Pass-through bus | exactly two cycles, data unchanged | checked in every cycle of every run | bench |
-| SLVT share | at most 32% of cells | tile 1.0% (final), top 0.0% (clock tree) | runs 06, 07 |
+| SLVT share | at most 32% of cells | tile 1.0%, top 0.0% (final databases) | runs 06, 10 |
 | Tile utilization | 52% | 53.2% routed | run 06 |
 | Tile aspect | about 1:1.5 | 56.4 x 83.7 um, 1:1.48 | run 06 |
 | Top aspect | about 2.5:1 | 463.7 x 180.4 um, 2.57:1 | run 07 |
 | Channels | at most 12 um | 10.03 um, spine 11.88 um | run 07 |
-| Top routing | no overflow | 105,875 in global route (FastRoute); not routed | run 07 |
+| Top routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations; sign-off routing and DRC (179 of 893 windows) pass | runs 09, 10 |
 | Layers | tile M1 to M5, top to M7, M8 and M9 power | held by the floorplan check | runs 04, 05 |
-| Static drop | 3% (1% tile, 2% top) | tile 0.22% (VSS) and 0.17% (VDD) at sign-off, 9.27 mW workload power; top not run | run 06 |
+| Static drop | 3% (1% tile, 2% top) | tile 0.22% (VSS) and 0.17% (VDD), 9.27 mW; top VSS 2.205% with every tile's current (VDD within) | runs 06, 10 |
 | Tile size | 25,000 cells planned | 18,391 cells routed; the plan is corrected, nothing added | runs 01, 06 |
-| Top size | 17,000 cells planned | 18,242 cells after the clock tree | run 07 |
+| Top size | 17,000 cells planned | 18,991 cells routed (1,500 of them trunk buffers); 239,683 cells with the tiles | run 10 |
 | Mutants, coverage | 26 of 30 and 14 of 20 caught; 90% lines and branches | 30 of 30 and 20 of 20; 99.3% lines, 99.0% branches | doc/verification.rst |
 
 ## Tools
@@ -66,6 +71,7 @@ shift. `.ci/run` calls it.
 | `make views` | the routed tile's LEF and its SS and FF Liberty, each corner in a session of its own |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, and every own check, with a verdict for each step |
 | `make tile-taps` | synthesis at 4, 5 and 6 taps |
+| `make top-place`, `top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-final`, `top-gds` | top stages on the routed tile's views, each saving `build/rems_trig/STAGE.odb` |
 | `make top-place TOP_TILE_VIEWS=placed` | top stages on the placed tile's views |
 | `make checks`, `flat-timing`, `design-figures` | own checks: four-state simulation, scan shift at both levels, flat timing, SLVT share, utilization, skew and insertion delay |
 | `make -f tb/bench.mk bench-taps` | the bench at 4 and 5 taps |
@@ -75,18 +81,22 @@ folder and is never committed.
 
 ## Open items
 
-- The top's global route overflows horizontally in the spine and over the
-  south row (run 07). Detailed routing, GDS and the top's full sign-off run,
-  whose drop analysis takes each tile's current from the tile's own run, wait
-  on it.
-- After the top's clock tree, 18 setup misses on the configuration broadcast
-  to the far tiles, one hold miss on a shift path and seven slew misses in the
-  pattern trigger.
-- `make signoff` from a clean checkout (run 08) rebuilt the tile and gave
-  `SIGNOFF PASS rems_tile` with the recorded figures; its top step was stopped
-  in the overflowing global route, and every step that reads the top failed.
-- Flat timing and the design figures need the routed top.
-- RTL freeze is not declared.
+- Top setup: two endpoints miss at SS (-21.0 ps and -12.9 ps): a tile beside
+  the LMS into the south row sum, and the APB crossing's held address through
+  the LMS read select into the response (run 10).
+- Top clocks: the pass-through port registers spread 69.7 ps around their mean
+  against 45.2 ps, and three tile reset registers see 120 ps of clock slew at
+  TT against 60 ps. Fencing the tile reset registers in the LMS zone tightened
+  the LMS clocks in a trial that was not routed (run 10).
+- Top drop: VSS drops 2.205% against the top's 2%, in the spine beside the
+  LMS, with each tile's current from its own run (run 10).
+- Flat timing misses setup by 12.9 ps at SS and hold by 8.3 ps at FF (281
+  pass-through input registers, whose port budget counts from the mean clock
+  arrival of all 15,635 registers when the tiles are timed flat).
+- Neither level's parasitics hold the coupling between the top's M6 wires and
+  the tile's M5 shapes, so it is not timed (run 10).
+- `make signoff` has not run from a clean checkout since the top was routed;
+  run 08 is the last one, from before.
 
 ## Documents
 
