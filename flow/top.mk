@@ -122,13 +122,13 @@ top-gds: $(TOP)/final.gds
 
 # Judge the top's constraints on its placed database
 top-early: $(TOP)/placed.odb
-	signoff run signoff/rems_trig.toml --early $(TOP)/placed.odb -D tile_views=$(TOP_VIEW_DIR) -j $(THREADS) --out build/signoff/rems_trig.early
+	signoff run signoff/rems_trig.toml --early $(TOP)/placed.odb -D tile_views=$(TOP_VIEW_DIR) -D tile_lef=$(TOP)/route_lef/rems_tile_route.lef -j $(THREADS) --out build/signoff/rems_trig.early
 
 # Judge the top's constraints on its netlist, as CI does
 # The tile's views come from its placed database, so that paths into and out of the tiles are judged too.
 ci-early-top: $(TOP)/synth.v $(PLACED_VIEWS)/rems_tile_tt.lib
 	@echo "== rems_trig: early sign-off on the netlist"
-	signoff run signoff/rems_trig.toml --early $(TOP)/synth.v -D tile_views=$(PLACED_VIEWS) -j $(CI_CORES) --out build/signoff/ci/rems_trig.early
+	signoff run signoff/rems_trig.toml --early $(TOP)/synth.v -D tile_views=$(PLACED_VIEWS) -D tile_lef=$(PLACED_VIEWS)/rems_tile.lef -j $(CI_CORES) --out build/signoff/ci/rems_trig.early
 
 # Report a stage of the top
 TOP_REPORTS := placed cts global_route final

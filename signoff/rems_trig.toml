@@ -7,6 +7,7 @@ design = "design.json"
 [vars]
 stage = "final"
 tile_views = "build/rems_tile/views"
+tile_lef = "build/rems_trig/route_lef/rems_tile_route.lef"
 
 [files]
 synth = "build/rems_trig/synth.v"
@@ -27,7 +28,7 @@ sdc = ["flow/constraints/rems_trig_shift.sdc"]
 # whose LEF blocks M5. The copy is otherwise the tile's LEF, pins included.
 [[macro]]
 name = "rems_tile"
-lef = "build/rems_trig/route_lef/rems_tile_route.lef"
+lef = "$tile_lef"
 gds = "build/rems_tile/final.gds"
 lib = { slow = "$tile_views/rems_tile_ss.lib", typical = "$tile_views/rems_tile_tt.lib", fast = "$tile_views/rems_tile_ff.lib" }
 
