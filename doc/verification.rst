@@ -275,7 +275,8 @@ items). The scan shift passed on the final top through all sixteen chains
 check passed on the final top. The design figures passed: 0.0% SLVT at the
 top and 0.9% for the whole design of 239,683 cells. Flat timing ran on both
 levels' sign-off netlists and parasitics and failed: setup -12.9 ps at SS
-(the APB crossing's held address through the LMS read select) and hold
+(the APB crossing's held address through the LMS read select, and -12.3 ps
+from tile 8 into the south row sum) and hold
 -8.3 ps at FF at 281 pass-through input registers, whose port budget counts
 from the mean clock arrival of all 15,635 registers when the tiles are timed
 flat. Neither level's parasitics hold the coupling between the top's M6 wires

@@ -101,7 +101,8 @@ Own checks on the final databases: the scan shift passed through all sixteen
 chains, the floorplan check passed (aspect 2.57, widest channel 10.03 um,
 spine 11.88 um, 2,127 scan flip-flops on 16 chains), and the design figures
 passed (top 18,991 cells, 0.0% SLVT; the whole design 239,683 cells, 0.9%
-SLVT). Flat timing misses setup by 12.9 ps at SS and hold by 8.3 ps at FF at
+SLVT). Flat timing misses setup by 12.9 ps at SS (the APB crossing) and 12.3 ps
+(tile 8 into the south row sum), and hold by 8.3 ps at FF at
 281 pass-through input registers, whose port budget counts from the mean
 clock arrival of all 15,635 registers when the tiles are timed flat.
 

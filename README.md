@@ -90,9 +90,10 @@ folder and is never committed.
   the LMS clocks in a trial that was not routed (run 10).
 - Top drop: VSS drops 2.205% against the top's 2%, in the spine beside the
   LMS, with each tile's current from its own run (run 10).
-- Flat timing misses setup by 12.9 ps at SS and hold by 8.3 ps at FF (281
-  pass-through input registers, whose port budget counts from the mean clock
-  arrival of all 15,635 registers when the tiles are timed flat).
+- Flat timing misses setup by 12.9 ps and 12.3 ps at SS (the same two paths)
+  and hold by 8.3 ps at FF at 281 pass-through input registers, whose port
+  budget counts from the mean clock arrival of all 15,635 registers when the
+  tiles are timed flat.
 - Neither level's parasitics hold the coupling between the top's M6 wires and
   the tile's M5 shapes, so it is not timed (run 10).
 - `make signoff` has not run from a clean checkout since the top was routed;
