@@ -68,7 +68,7 @@ $(TOP)/placed.odb: $(TOP)/placed.sum
 	$(call openroad_stage,rems_trig,flow/scripts/detail_place_top.tcl,$(TOP)/placed.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR))
 
 $(TOP)/cts.sum: $(TOP)/placed.odb FORCE
-	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/clock_tree_top.tcl flow/scripts/repair_top.tcl)
+	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/clock_tree_top.tcl flow/scripts/clock_balance_top.tcl flow/scripts/repair_top.tcl)
 $(TOP)/cts.odb: $(TOP)/cts.sum
 	$(call openroad_stage,rems_trig,flow/scripts/clock_tree_top.tcl,$(TOP)/cts.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR))
 
@@ -85,7 +85,7 @@ $(TOP)/route.odb: $(TOP)/route.sum
 
 # Repair of the last misses on the routed database
 $(TOP)/eco.sum: $(TOP)/route.odb FORCE
-	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/eco_top.tcl flow/scripts/repair_top.tcl)
+	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/eco_top.tcl flow/scripts/clock_balance_top.tcl flow/scripts/repair_top.tcl)
 $(TOP)/eco.odb: $(TOP)/eco.sum
 	$(call openroad_stage,rems_trig,flow/scripts/eco_top.tcl,$(TOP)/eco.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
 	@grep '^eco' $(TOP)/eco.log

@@ -61,6 +61,17 @@ set_false_path -hold -from [get_ports presetn]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
+# Held words of the APB to core crossing
+# The held address, data and direction change on the pclk edge that raises the request, and nothing in the core
+# takes them but the response and the register writes, which load only on the access edge. The request's
+# first synchronizer stage takes it on edge E1 at the earliest, its second stage on E1 + T, and the access
+# edge is E1 + 2T. A held word that settles within 1.5 core periods of its pclk edge is therefore taken at
+# least half a period before that edge, which covers the clock skew between the synchronizer and the
+# capturing registers. The sign-off's crossing check finds that every load of these words is enabled from the
+# request's synchronizer.
+set_max_delay -ignore_clock_latency [expr {1.5 * $core_period}] \
+  -from [get_cells {u_apb_bridge/held_*}] -to [get_clocks clk]
+
 # Core to APB crossing
 # The acknowledge and the core reset state enter two-flop synchronizers, and the response is held until the
 # next access, so the APB side samples it at least two APB edges after it settles. One APB period bounds

@@ -45,6 +45,14 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_cluster_size 12
 set clock_cluster_diameter 30
 
+# Clock balance after the tree (ps)
+# Leaf buffers of these sizes, and tiles, whose registers are clocked more than the tolerance before the mean of
+# the top's registers at SS get a buffer in front, up to one a round.
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_balance_tolerance 20
+set clock_balance_rounds 4
+
 # Tile clock buffer
 # The tile's clk pin is 11 fF in the routed view and about 400 fF in the placed one, which lumps the tile's ideal
 # clock net. This buffer keeps the placed view's slew at 346 ps (430 ps with BUFx16f) and loads the tree like a

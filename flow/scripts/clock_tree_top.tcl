@@ -1,35 +1,8 @@
 # Top clock tree
 
 source flow/scripts/load.tcl
+source flow/scripts/clock_balance_top.tcl
 read_stage placed
-
-# Read a tile's insertion delay at one corner
-# The tile's view states the latency from its clock pin to its registers as max_clock_tree_path. The tree builder
-# clocks the tile pins earlier by that much, so that the tiles' registers see the clock with the top's own.
-proc tile_insertion {corner} {
-  global block_libraries
-  set file [open [dict get $block_libraries $corner]]
-  set text [read $file]
-  close $file
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> latency]} {
-    error "[dict get $block_libraries $corner] states no insertion delay"
-  }
-  return $latency
-}
-
-# Find the latest clock arrival at a pin (ps)
-proc clock_arrival {pin corner} {
-  set latest 0.0
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp "^\\S+ $corner " [$path tag]]} {
-      set latest [expr {max($latest, [sta::time_sta_ui [$path arrival]])}]
-    }
-  }
-  $paths finish
-  return $latest
-}
 
 # Compare each tile's registers with the top's own
 # A tile's registers are clocked at its pin's arrival plus its insertion delay. Both are reported against the mean
@@ -112,6 +85,16 @@ report_clock_skew -include_internal_latency
 report_tile_balance
 report_worst_slack -max
 report_worst_slack -min
+
+# Balance the tree
+# Early leaf buffers and tiles get a buffer in front (see clock_balance_top.tcl). The port delays stay as read
+# above, from the mean before the balance, until the next stage reads the SDC again.
+report_clock_balance built ss
+balance_clock ss $clock_balance_tolerance $clock_balance_rounds placement
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
+report_clock_balance balanced ss
+report_clock_balance balanced ff
 
 # Leave scan enable free, but time nothing from it
 # The shift paths then get hold repair too, since they run on the same tree. Both modes hold scan_en by case

@@ -2,6 +2,7 @@
 
 source flow/scripts/load.tcl
 source flow/scripts/repair_top.tcl
+source flow/scripts/clock_balance_top.tcl
 set ::clock_tree_built 1
 read_db $build_dir/route.odb
 source $platform_dir/setRC.tcl
@@ -46,6 +47,12 @@ proc report_misses {label} {
 }
 report_misses before
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Balance the tree on the extracted parasitics
+# The port delays stay as read above until the final stage reads the SDC again.
+report_clock_balance routed ss
+balance_clock ss $clock_balance_tolerance $clock_balance_rounds extracted
+report_clock_balance balanced ss
 
 # Repair setup, then hold, on the extracted parasitics
 # New and changed nets have no parasitics until they are routed, so the repair sees them as short.

@@ -123,6 +123,10 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # the west zone and the trigger the north end of the east zone. The LMS sits at the middle of the spine.
 # The core reset synchronizer stays free, so that it settles toward the units that it resets. The core
 # registers stay with the bank, because the read multiplexer of an APB access has one core period.
+# The twelve tile reset registers join the LMS at the middle of the spine. Free, each settled beside its tile,
+# and the tree builder put four of them on leaf buffers with LMS registers 54 to 70 um away, which clocked the
+# LMS up to 190 ps after the top's median and left 120 ps of clock slew at those registers (run record 10).
+# A reset register has a whole period to reach its tile.
 set edge_lane 3.0
 set pass_width 6.0
 set unit_width 20.0
@@ -152,7 +156,7 @@ set zones [list \
     {u_pattern_trigger/*} \
   lms [list [expr {$spine_center - 20}] [expr {$spine_bottom + $halo}] \
     [expr {$spine_center + 20}] [expr {$north_y - $halo}]] \
-    {u_lms_update/*} \
+    {u_lms_update/* g_tile*.tile_rst*} \
 ]
 proc fence {zone box patterns} {
   global block

@@ -27,9 +27,13 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 
 # Power mesh for the bumps
-# M9 straps of one supply lie 50 um apart, on the columns of that supply's bumps.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25 -offset 5.7
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 24.73 -starts_with POWER
+# M9 straps of one supply lie 50 um apart, on the columns of that supply's bumps, each 1.96 um wide, just under
+# the deck's 2 um limit, and centred where the 1.6 um straps of run record 10 were, so that each bump's feed
+# points stay on its strap. M8 carries the current across to them with a strap of each supply every 12.5 um.
+# With 1.6 um straps every 25 um on both layers, the routed top dropped 2.2% on VSS, most at the west end,
+# whose nearest VSS bumps stand 50 um in from the edge (run record 10).
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 5.7
+add_pdn_stripe -grid top -layer M9 -width 1.96 -spacing 23.04 -pitch 50 -offset 24.55 -starts_with POWER
 add_pdn_connect -grid top -layers {M7 M8}
 # Space the V8 cuts 114 nm apart, because the default arrays break the layout's wire check.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

@@ -1,0 +1,168 @@
+# Clock balance of the top
+#
+# The tree builder balances the top's tree coarsely: on the routed top of run record 10 the core clock reached
+# the top's registers between 36 ps before and 89 ps after their mean at SS. The pass-through output registers
+# on the east edge and the trigger's registers sat up to 70 ps late behind leaf buffers that share one
+# branch with long wires, while the tiles' registers came 4 to 54 ps early. The sign-off holds each port register
+# within 5% of the period (45.2 ps) of the mean, and flat timing counts port budgets from the mean of all
+# registers, tiles' included. These procedures delay early leaf buffers and tile clock pins toward the mean of
+# the top's registers after the tree is built and again on the routed database. Each delay raises the mean a
+# little, which brings the late leaves closer to it too.
+
+# Read a tile's insertion delay at one corner (ps)
+# The tile's view states the latency from its clock pin to its registers as max_clock_tree_path.
+proc tile_insertion {corner} {
+  global block_libraries
+  set file [open [dict get $block_libraries $corner]]
+  set text [read $file]
+  close $file
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> latency]} {
+    error "[dict get $block_libraries $corner] states no insertion delay"
+  }
+  return $latency
+}
+
+# Find the latest clock arrival at a pin (ps)
+proc clock_arrival {pin corner} {
+  sta::find_timing_cmd 0
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ $corner " [$path tag]]} {
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  $paths finish
+  if {$latest eq ""} {
+    error "no clock arrives at [get_full_name $pin] at $corner"
+  }
+  return $latest
+}
+
+# Clock pins of the top's own registers on clk
+proc top_register_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_property [$pin instance] ref_name] ne "rems_tile"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Group the top's registers by the leaf buffer that clocks them
+# Returns a dict from the leaf buffer's name to a list of {mean arrival, register count} and the mean of all.
+proc clock_leaves {corner} {
+  set arrivals [dict create]
+  set total 0.0
+  set count 0
+  foreach pin [top_register_clock_pins] {
+    set arrival [clock_arrival $pin $corner]
+    set total [expr {$total + $arrival}]
+    incr count
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set leaf [get_full_name [$driver instance]]
+    dict lappend arrivals $leaf $arrival
+  }
+  if {$count == 0} {
+    error "no register is clocked by clk"
+  }
+  set leaves [dict create]
+  dict for {leaf values} $arrivals {
+    set sum 0.0
+    foreach value $values {
+      set sum [expr {$sum + $value}]
+    }
+    dict set leaves $leaf [list [expr {$sum / [llength $values]}] [llength $values]]
+  }
+  return [list $leaves [expr {$total / $count}]]
+}
+
+# Put a clock buffer in front of one input pin, beside its cell
+proc delay_clock_pin {pin buffer_cell name} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set box [$inst getBBox]
+  set x [ord::dbu_to_microns [$box xMin]]
+  set y [ord::dbu_to_microns [$box yMin]]
+  set before [llength [get_cells -quiet ${name}*]]
+  insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net
+  # The new net is part of the clock tree, routed on the clock layers.
+  foreach inst [get_cells -quiet ${name}*] {
+    set net [[sta::sta_to_db_inst $inst] findITerm Y]
+    [$net getNet] setSigType CLOCK
+  }
+  if {[llength [get_cells -quiet ${name}*]] != $before + 1} {
+    error "no clock buffer was inserted in front of [get_full_name $pin]"
+  }
+}
+
+# Report the spread of the top's registers and the tiles against the mean (ps)
+proc report_clock_balance {label corner} {
+  global tile_insertion_ps
+  lassign [clock_leaves $corner] leaves mean
+  set low 0.0
+  set high 0.0
+  dict for {leaf entry} $leaves {
+    set offset [expr {[lindex $entry 0] - $mean}]
+    set low [expr {min($low, $offset)}]
+    set high [expr {max($high, $offset)}]
+  }
+  puts [format "Clock balance %s at %s: mean of the top's registers %.1f ps, %d leaf buffers from %+.1f to %+.1f ps" \
+    $label $corner $mean [dict size $leaves] $low $high]
+  set insertion [tile_insertion $corner]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rems_tile" *] -filter "name == clk"] {
+    puts [format "  %-22s registers %+.1f ps from the mean" [get_full_name $pin] \
+      [expr {[clock_arrival $pin $corner] + $insertion - $mean}]]
+  }
+}
+
+# Move early leaves and tiles later
+# A leaf buffer whose registers are clocked more than the tolerance before the mean gets a clock buffer in front
+# of it, which delays them by about 20 ps at SS. A tile whose registers are early gets a buffer in front of its
+# clock buffer. Each round reads the arrivals again. Upsizing late leaf buffers was tried on the tree of run
+# record 10 and made the latest leaves later, since their common parent then drove more load.
+proc balance_clock {corner tolerance rounds parasitics} {
+  global clock_balance_buffer clock_balance_sizes
+  set delayed 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [clock_leaves $corner] leaves mean
+    set changes 0
+    dict for {leaf entry} $leaves {
+      set offset [expr {[lindex $entry 0] - $mean}]
+      set cell [get_cells $leaf]
+      set master [get_property $cell ref_name]
+      if {$offset < -$tolerance && [lsearch $clock_balance_sizes $master] >= 0} {
+        delay_clock_pin [get_pins $leaf/A] $clock_balance_buffer clock_delay
+        incr delayed
+        incr changes
+      }
+    }
+    set insertion [tile_insertion $corner]
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rems_tile" *] -filter "name == clk"] {
+      set offset [expr {[clock_arrival $pin $corner] + $insertion - $mean}]
+      if {$offset < -$tolerance} {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        delay_clock_pin [get_pins [get_full_name [$driver instance]]/A] $clock_balance_buffer tile_clock_delay
+        incr delayed
+        incr changes
+      }
+    }
+    puts "Clock balance round $round: $changes changes"
+    if {$changes == 0} {
+      break
+    }
+    if {$parasitics ne "extracted"} {
+      estimate_parasitics -$parasitics
+    }
+  }
+  puts "Clock balance: $delayed clock buffers inserted"
+}
