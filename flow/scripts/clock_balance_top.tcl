@@ -86,6 +86,19 @@ proc clock_leaves {corner} {
   return [list $leaves [expr {$total / $count}]]
 }
 
+# Tell whether a buffer drives register clock pins and nothing else
+# A repair buffer that drives other buffers and also a register directly is no leaf: delaying it delays its
+# whole branch.
+proc drives_only_registers {name} {
+  set net [get_nets -of_objects [get_pins $name/Y]]
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {![get_property $pin is_register_clock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Put a clock buffer in front of one input pin, beside its cell
 proc delay_clock_pin {pin buffer_cell name} {
   set inst [sta::sta_to_db_inst [$pin instance]]
@@ -129,7 +142,8 @@ proc report_clock_balance {label corner} {
 # A leaf buffer whose registers are clocked more than the tolerance before the mean gets a clock buffer in front
 # of it, which delays them by about 20 ps at SS. A tile whose registers are early gets a buffer in front of its
 # clock buffer. Each round reads the arrivals again. Upsizing late leaf buffers was tried on the tree of run
-# record 10 and made the latest leaves later, since their common parent then drove more load.
+# record 10 and made the latest leaves later, since their common parent then drove more load. So did splitting
+# a late leaves' parent into two buffers, since the copy's input wire grew as long as the half of the net it took.
 proc balance_clock {corner tolerance rounds parasitics} {
   global clock_balance_buffer clock_balance_sizes
   set delayed 0
@@ -140,7 +154,7 @@ proc balance_clock {corner tolerance rounds parasitics} {
       set offset [expr {[lindex $entry 0] - $mean}]
       set cell [get_cells $leaf]
       set master [get_property $cell ref_name]
-      if {$offset < -$tolerance && [lsearch $clock_balance_sizes $master] >= 0} {
+      if {$offset < -$tolerance && [lsearch $clock_balance_sizes $master] >= 0 && [drives_only_registers $leaf]} {
         delay_clock_pin [get_pins $leaf/A] $clock_balance_buffer clock_delay
         incr delayed
         incr changes
