@@ -53,6 +53,13 @@ set clock_balance_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L 
 set clock_balance_tolerance 20
 set clock_balance_rounds 4
 
+# Split of a late branch's buffer on the routed database (ps, loads)
+# A clock buffer that drives at least this many pins, of which a leaf is later than the tolerance after the mean,
+# shares its load with a copy beside it. On the second pass's tree this took the latest leaves from +57 ps to
+# +54 ps and the nearer half of that branch to +40 ps at SS (estimated parasitics).
+set clock_split_tolerance 30
+set clock_split_fanout 8
+
 # Tile clock buffer
 # The tile's clk pin is 11 fF in the routed view and about 400 fF in the placed one, which lumps the tile's ideal
 # clock net. This buffer keeps the placed view's slew at 346 ps (430 ps with BUFx16f) and loads the tree like a

@@ -99,14 +99,14 @@ proc drives_only_registers {name} {
   return 1
 }
 
-# Put a clock buffer in front of one input pin, beside its cell
-proc delay_clock_pin {pin buffer_cell name} {
-  set inst [sta::sta_to_db_inst [$pin instance]]
+# Put a clock buffer in front of input pins, beside the first one's cell
+proc delay_clock_pin {pins buffer_cell name} {
+  set inst [sta::sta_to_db_inst [[lindex $pins 0] instance]]
   set box [$inst getBBox]
   set x [ord::dbu_to_microns [$box xMin]]
   set y [ord::dbu_to_microns [$box yMin]]
   set before [llength [get_cells -quiet ${name}*]]
-  insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location [list $x $y] \
+  insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
     -buffer_name $name -net_name ${name}_net
   # The new net is part of the clock tree, routed on the clock layers.
   foreach inst [get_cells -quiet ${name}*] {
@@ -114,7 +114,7 @@ proc delay_clock_pin {pin buffer_cell name} {
     [$net getNet] setSigType CLOCK
   }
   if {[llength [get_cells -quiet ${name}*]] != $before + 1} {
-    error "no clock buffer was inserted in front of [get_full_name $pin]"
+    error "no clock buffer was inserted in front of [get_full_name [lindex $pins 0]]"
   }
 }
 
@@ -154,11 +154,24 @@ proc balance_clock {corner tolerance rounds parasitics} {
       set offset [expr {[lindex $entry 0] - $mean}]
       set cell [get_cells $leaf]
       set master [get_property $cell ref_name]
-      if {$offset < -$tolerance && [lsearch $clock_balance_sizes $master] >= 0 && [drives_only_registers $leaf]} {
-        delay_clock_pin [get_pins $leaf/A] $clock_balance_buffer clock_delay
-        incr delayed
-        incr changes
+      if {$offset >= -$tolerance} {
+        continue
       }
+      if {[lsearch $clock_balance_sizes $master] >= 0 && [drives_only_registers $leaf]} {
+        delay_clock_pin [get_pins $leaf/A] $clock_balance_buffer clock_delay
+      } else {
+        # A clock gate, or a buffer that also drives other buffers: the buffer goes in front of its registers.
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        set registers {}
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+          if {[get_property $pin is_register_clock]} {
+            lappend registers $pin
+          }
+        }
+        delay_clock_pin $registers $clock_balance_buffer clock_delay
+      }
+      incr delayed
+      incr changes
     }
     set insertion [tile_insertion $corner]
     foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rems_tile" *] -filter "name == clk"] {
@@ -179,4 +192,80 @@ proc balance_clock {corner tolerance rounds parasitics} {
     }
   }
   puts "Clock balance: $delayed clock buffers inserted"
+}
+
+# Share a late branch's load between its buffer and a copy beside it
+# The leaves behind a repair buffer that drives nine or more of them along an edge zone came 50 to 60 ps after
+# the mean on the balanced tree of the second pass, since that one net is long and heavily loaded. The loads
+# are sorted along the longer side of their box, and the half farther from the buffer moves to a copy of it
+# placed beside it and fed from the same net, so that each drives half the load over half the span.
+proc split_clock_driver {name} {
+  set block [ord::get_db_block]
+  set master [get_property [get_cells $name] ref_name]
+  set driver_inst [sta::sta_to_db_inst [get_cells $name]]
+  set output_net [get_nets -of_objects [get_pins $name/Y]]
+  set points {}
+  foreach pin [get_pins -of_objects $output_net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend points [list [get_full_name $pin] $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set box [$driver_inst getBBox]
+  set driver_position [expr {$axis == 1 ? [$box xMin] : [$box yMin]}]
+  set half [expr {[llength $points] / 2}]
+  set low [lrange $points 0 [expr {$half - 1}]]
+  set high [lrange $points $half end]
+  set low_middle [lindex [lindex $low [expr {[llength $low] / 2}]] $axis]
+  set high_middle [lindex [lindex $high [expr {[llength $high] / 2}]] $axis]
+  set moved [expr {abs($high_middle - $driver_position) >= abs($low_middle - $driver_position) ? $high : $low}]
+  set index 0
+  while {[$block findInst clock_split_$index] ne "NULL"} {
+    incr index
+  }
+  # The copy and its net are made in the database, which the timer follows.
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_split_$index]
+  set net [odb::dbNet_create $block clock_split_net_$index]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect [[$driver_inst findITerm A] getNet]
+  [$inst findITerm Y] connect $net
+  foreach point $moved {
+    set iterm [sta::sta_to_db_pin [get_pins [lindex $point 0]]]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  puts [format "Split %s (%s): %d of %d loads to clock_split_%d" $name $master [llength $moved] [llength $points] $index]
+}
+
+# Split the drivers of late leaves
+# A leaf clocked more than the tolerance after the mean has its driver split, if that driver is a clock buffer
+# that drives at least the given number of pins.
+proc split_late_drivers {corner tolerance fanout} {
+  global clock_balance_sizes
+  lassign [clock_leaves $corner] leaves mean
+  set drivers [dict create]
+  dict for {leaf entry} $leaves {
+    set input [get_pins -quiet $leaf/A]
+    if {[lindex $entry 0] - $mean <= $tolerance || $input eq ""} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set name [get_full_name [$driver instance]]
+    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    if {[lsearch $clock_balance_sizes [get_property [get_cells $name] ref_name]] >= 0 && [llength $loads] >= $fanout} {
+      dict set drivers $name 1
+    }
+  }
+  foreach name [dict keys $drivers] {
+    split_clock_driver $name
+  }
+  puts "Split [dict size $drivers] clock buffers that drive late leaves"
 }

@@ -51,6 +51,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Balance the tree on the extracted parasitics
 # The port delays stay as read above until the final stage reads the SDC again.
 report_clock_balance routed ss
+split_late_drivers ss $clock_split_tolerance $clock_split_fanout
 balance_clock ss $clock_balance_tolerance $clock_balance_rounds extracted
 report_clock_balance balanced ss
 

@@ -46,7 +46,14 @@ proc delay_short_paths {hold_margin delay_cells rounds parasitics} {
           break
         }
       }
-      set setup_slack [get_property [find_timing_paths -through $pin -path_delay max] slack]
+      # A pin can lie on paths of several groups, or on none that is constrained.
+      set setup_slack ""
+      foreach setup_path [find_timing_paths -through $pin -path_delay max] {
+        set slack [get_property $setup_path slack]
+        if {$setup_slack eq "" || $slack < $setup_slack} {
+          set setup_slack $slack
+        }
+      }
       if {$setup_slack ne "" && $setup_slack < 3.5 * $delay + $setup_margin} {
         incr skipped
         continue
