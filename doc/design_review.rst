@@ -145,9 +145,10 @@ and 5 taps, and all passed.
      - The specification requires each tile's current from its workload
        power run, applied at its power pins, and fails the analysis if a
        tile draws none.
-     - Top sign-off run with each tile's current from its own run (run
-       record 10): VSS drops 2.205% against the top's 2%
-     - open
+     - Top sign-off runs with each tile's current from its own run: VSS
+       dropped 2.205% against the top's 2% (run record 10), and 1.596% (VDD
+       1.466%) with the thicker M8 and M9 mesh (run record 12)
+     - closed
 
 The review also found these parts of the plan sound: the adder widths at the
 extremes (CTLE 18 bits, FFE 21 bits, S within 24), the slicer with thresholds

@@ -447,7 +447,12 @@ setup uncertainty is 27 ps and the hold uncertainty 8 ps. In ``shift``,
 The clk tree enters at the west edge and runs along the spine, from which every
 tile's clock pin is reached on the tile's spine-facing edge. The top's tree is
 balanced to the tile clock pins with the tile's own insertion delay from its
-Liberty model. The pclk tree serves only the APB side of the bridge at the south
+Liberty model. After the tree is built, and again on the routed database, a
+balance step puts a buffer in front of each leaf buffer, clock-gated register
+group and tile whose registers are clocked more than 20 ps before the mean of
+the top's registers at SS, because the sign-off holds every port register to
+within 5% of the period of that mean and flat timing counts the port budgets
+from the mean of all registers, the tiles' included. The pclk tree serves only the APB side of the bridge at the south
 end of the west zone.
 
 Cells are LVT, and SLVT is used only where timing needs it (the FFE sum stage
@@ -604,6 +609,15 @@ next to its pin. Scan ports of the tile get half the period. Paths between two
 tiles and between the top and a tile are also timed flat across the hierarchy.
 The longest top paths run about 400 um, at about 200 ps, against the 542 ps of
 the budget.
+
+Paths between the clocks have no hold check and a bound of their own. A
+request, an acknowledge or a reset state has one period of the receiving clock
+to reach its synchronizer. The held address, data and direction of an APB
+access have 1.5 core periods from their pclk edge to any core register: the
+access edge X comes two core edges after the edge at which the request's first
+synchronizer flop takes it (`Transfers between the clocks`_), so half a period
+is left for the clock skew between that flop and the registers that take the
+words. The response has one pclk period.
 
 
 Size

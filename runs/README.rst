@@ -159,8 +159,28 @@ and the fix.
      - 0
      - 2,891 um2 (cells)
      - 10_top_route_to_gds
+   * - make signoff, clean checkouts of aa689d1 and a55d285
+     - both
+     - tile GDS; top global route (aa689d1) and detailed route (a55d285) not finished
+     - not timed
+     - not timed
+     - not timed
+     - 0 (a55d285)
+     - 913 or more (a55d285, stopped)
+     - not recorded
+     - 11_make_signoff_after_routing
+   * - Top second pass: reset fence, clock balance, mesh, held-word bound
+     - top
+     - GDS, SIGNOFF FAIL (ir pending row, record)
+     - -47.9 ps
+     - -299.3 ps
+     - -12.6 ps
+     - 0
+     - 0
+     - 2,997 um2 (cells)
+     - 12_top_second_pass
 
-The pictures are ``rems_trig_final.png`` (the routed top),
+The pictures are ``rems_trig_final.png`` (the routed top of run 12),
 ``rems_tile_final.png`` (the routed tile),
 ``rems_trig_cts.png`` (the top after its clock tree),
 ``rems_tile_global_route.png`` (the tile after global route) and

@@ -13,12 +13,17 @@ twelve identical tiles (`rems_tile`, two symbol positions each) and a top
 
 The design is **not signed off**. The tile is routed to GDS and its sign-off
 run gave `SIGNOFF PASS rems_tile` (run 06). The top is routed to GDS on the
-routed tile's views (runs 09 and 10): global route without overflow, detailed
-route without violation, and an ECO on the extracted database. Its full
-sign-off run leaves three items open, listed in `signoff/pending`: two setup
-endpoints (-21.0 ps at SS), the port skew of the pass-through registers and
-the clock slew of three tile reset registers, and a VSS drop of 2.205%
-against the top's 2%.
+routed tile's views. Its second pass (run 12: tile reset registers fenced at
+the LMS, a clock balance step, a thicker M8 and M9 mesh, and a bound of 1.5
+core periods on the held APB words) passes the static drop (VSS 1.596%) and
+the clock slew, and leaves open setup (-47.9 ps at SS, 28 endpoints, the core
+reset into the trigger), hold (-12.6 ps at FF, 12 endpoints inside the
+trigger) and the port skew of the trigger's registers (55.2 ps against
+45.2 ps). That run said `SIGNOFF FAIL`, because the pending list still held
+the drop row and its figures are not yet recorded in `runs/signoff.csv`
+(run 10's are); `signoff/pending` now lists run 12's items, and the run has not
+been repeated since. `make signoff` from a clean checkout has not completed
+since the top was routed (run 11).
 
 RTL freeze is declared at commit 016d6dd. The tile's RTL is unchanged since
 commit 69649d7 (commit 820cc10 rewrites one line of the tap recoder without
@@ -29,8 +34,8 @@ a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +10.1 ps at sign-off; top -21.0 ps (2 of 7,462 endpoints) at sign-off | runs 06, 10 |
-| Hold at FF | 8 ps uncertainty | tile +4.3 ps, top +7.0 ps at sign-off | runs 06, 10 |
+| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +10.1 ps at sign-off; top -47.9 ps (28 of 7,462 endpoints) at sign-off | runs 06, 12 |
+| Hold at FF | 8 ps uncertainty | tile +4.3 ps, top -12.6 ps (12 endpoints) at sign-off | runs 06, 12 |
 | Throughput | 24 symbols per cycle, no stall | 24.0 (`workload` run) | bench |
 | Pass-through bus | exactly two cycles, data unchanged | checked in every cycle of every run | bench |
 | SLVT share | at most 32% of cells | tile 1.0%, top 0.0% (final databases) | runs 06, 10 |
@@ -38,9 +43,9 @@ a review or a failing test.
 | Tile aspect | about 1:1.5 | 56.4 x 83.7 um, 1:1.48 | run 06 |
 | Top aspect | about 2.5:1 | 463.7 x 180.4 um, 2.57:1 | run 07 |
 | Channels | at most 12 um | 10.03 um, spine 11.88 um | run 07 |
-| Top routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations; sign-off routing and DRC (179 of 893 windows) pass | runs 09, 10 |
+| Top routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations; sign-off routing and DRC (258 rules) pass | runs 09, 12 |
 | Layers | tile M1 to M5, top to M7, M8 and M9 power | held by the floorplan check | runs 04, 05 |
-| Static drop | 3% (1% tile, 2% top) | tile 0.22% (VSS) and 0.17% (VDD), 9.27 mW; top VSS 2.205% with every tile's current (VDD within) | runs 06, 10 |
+| Static drop | 3% (1% tile, 2% top) | tile 0.22% (VSS) and 0.17% (VDD), 9.27 mW; top VSS 1.596% and VDD 1.466% with every tile's current, 135.5 mW | runs 06, 12 |
 | Tile size | 25,000 cells planned | 18,391 cells routed; the plan is corrected, nothing added | runs 01, 06 |
 | Top size | 17,000 cells planned | 18,991 cells routed (1,500 of them trunk buffers); 239,683 cells with the tiles | run 10 |
 | Mutants, coverage | 26 of 30 and 14 of 20 caught; 90% lines and branches | 30 of 30 and 20 of 20; 99.3% lines, 99.0% branches | doc/verification.rst |
@@ -81,23 +86,24 @@ folder and is never committed.
 
 ## Open items
 
-- Top setup: two endpoints miss at SS (-21.0 ps and -12.9 ps): a tile beside
-  the LMS into the south row sum, and the APB crossing's held address through
-  the LMS read select into the response (run 10).
-- Top clocks: the pass-through port registers spread 69.7 ps around their mean
-  against 45.2 ps, and three tile reset registers see 120 ps of clock slew at
-  TT against 60 ps. Fencing the tile reset registers in the LMS zone tightened
-  the LMS clocks in a trial that was not routed (run 10).
-- Top drop: VSS drops 2.205% against the top's 2%, in the spine beside the
-  LMS, with each tile's current from its own run (run 10).
-- Flat timing misses setup by 12.9 ps and 12.3 ps at SS (the same two paths)
-  and hold by 8.3 ps at FF at 281 pass-through input registers, whose port
-  budget counts from the mean clock arrival of all 15,635 registers when the
-  tiles are timed flat.
+- Top setup: 28 endpoints miss at SS, worst -47.9 ps, from the core reset
+  synchronizer through the bank's access and commit logic to the trigger at
+  the north-east corner (run 12).
+- Top hold: 12 endpoints miss at FF, worst -12.6 ps, from the mask to the hit
+  registers inside the trigger (run 12).
+- Top clocks: the trigger's port registers sit up to 55.2 ps from the mean at
+  SS against 45.2 ps, behind one long branch of the tree (run 12).
+- The run table holds run 10's figures for the top until a run with
+  `--record` is made on run 12's layout.
+- Flat timing, the design figures and the top's scan shift were not run on
+  run 12's top; on run 10 flat timing missed setup by 12.9 ps and hold by
+  8.3 ps.
 - Neither level's parasitics hold the coupling between the top's M6 wires and
   the tile's M5 shapes, so it is not timed (run 10).
-- `make signoff` has not run from a clean checkout since the top was routed;
-  run 08 is the last one, from before.
+- `make signoff` from a clean checkout has not completed since the top was
+  routed: at aa689d1 the top's global route stopped on an error in the hold
+  repair, now mended, and at a55d285 the top's detailed route on the rebuilt
+  tile had not converged after 3.6 hours when it was stopped (run 11).
 
 ## Documents
 
