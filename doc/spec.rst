@@ -452,7 +452,12 @@ balance step puts a buffer in front of each leaf buffer, clock-gated register
 group and tile whose registers are clocked more than 20 ps before the mean of
 the top's registers at SS, because the sign-off holds every port register to
 within 5% of the period of that mean and flat timing counts the port budgets
-from the mean of all registers, the tiles' included. The pclk tree serves only the APB side of the bridge at the south
+from the mean of all registers, the tiles' included. A group is delayed only
+while every path that starts at it keeps 30 ps of setup slack, and on the
+routed database only while every data path that ends at it keeps 30 ps of hold
+slack, because a later clock takes time from the first and gives it to the
+second. On the routed database the step makes one round, since each buffer
+takes its parent net's extracted parasitics away until the next route. The pclk tree serves only the APB side of the bridge at the south
 end of the west zone.
 
 Cells are LVT, and SLVT is used only where timing needs it (the FFE sum stage
@@ -526,7 +531,9 @@ the length of the die (sample distribution, configuration and taps) use M6 over
 the tile rows and drop into the spine at each tile's pins, so that the spine's
 own tracks serve the tile connections. Each such bit runs as one wire with one
 buffer in the spine at each tile column that it reaches, chained outward from
-its driver, so that any cut across the die crosses it once. The LMS selects the
+its driver, so that any cut across the die crosses it once. The chain's
+driver is at least an INVx4 or a BUFx4f, or else drives the chain through a
+buffer of that size beside it. The LMS selects the
 accumulator that an APB read addresses, so that 16 bits return to the register
 bank instead of all 96.
 

@@ -26,6 +26,9 @@ set clock_layers M4-M7
 
 # Broadcast trunk buffer
 set trunk_buffer BUFx4f_ASAP7_75t_L
+# A chain's driver that is a weaker buffer or inverter becomes one of these.
+set trunk_root_inverter INVx4_ASAP7_75t_L
+set trunk_root_buffer BUFx4f_ASAP7_75t_L
 
 # Global placement
 set place_density 0.60
@@ -53,12 +56,12 @@ set clock_balance_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L 
 set clock_balance_tolerance 20
 set clock_balance_rounds 4
 
-# Split of a late branch's buffer on the routed database (ps, loads)
-# A clock buffer that drives at least this many pins, of which a leaf is later than the tolerance after the mean,
-# shares its load with a copy beside it. On the second pass's tree this took the latest leaves from +57 ps to
-# +54 ps and the nearer half of that branch to +40 ps at SS (estimated parasitics).
-set clock_split_tolerance 30
-set clock_split_fanout 8
+# Slack that a group of registers or a tile must keep to be clocked later by the balance (ps)
+# A balance buffer delays its registers by about 20 ps at SS. The setup guard is checked on the paths that start
+# at the group, after the tree and on the routed database. The hold guard is checked on the paths that end at the
+# group only on the routed database, where the repair that follows reads the balance buffers' new nets as short.
+set clock_balance_setup_guard 30
+set clock_balance_hold_guard 30
 
 # Tile clock buffer
 # The tile's clk pin is 11 fF in the routed view and about 400 fF in the placed one, which lumps the tile's ideal

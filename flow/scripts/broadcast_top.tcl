@@ -29,6 +29,7 @@ proc chain_tile_nets {pin_patterns buffer_cell expected_pins} {
 
   set chains 0
   set buffers 0
+  set roots 0
   dict for {net_name pins} $loads {
     if {$expected_pins > 0 && [llength $pins] != $expected_pins} {
       error "net $net_name reaches [llength $pins] tile pins, not $expected_pins"
@@ -70,6 +71,7 @@ proc chain_tile_nets {pin_patterns buffer_cell expected_pins} {
     }
 
     # Insert the buffers from the far end of each side toward the driver
+    set heads {}
     foreach side {west east} {
       set far_columns [lreverse [set $side]]
       set next ""
@@ -90,10 +92,49 @@ proc chain_tile_nets {pin_patterns buffer_cell expected_pins} {
       }
       if {$far_columns ne {}} {
         incr chains
+        lappend heads $next
       }
     }
+    incr roots [drive_chain_heads $driver $heads $buffer_cell]
   }
   puts "Chained [dict size $loads] nets to tile pins [join $pin_patterns {, }] through $buffers buffers in $chains chains"
+  puts "Gave $roots chain drivers a stronger cell or a root buffer"
+}
+
+# Drive the heads of a net's chains from a strong cell
+# On the second pass's top an INVx1 behind a configuration register drove the first column's wire (21 fF, 205 ps
+# slew), which took 190 ps over that inverter and the first trunk buffer, and the east tiles' configuration pins
+# missed setup by up to 25 ps. Synthesis sized that inverter for one pin. A driver that is a buffer or an inverter
+# weaker than the trunk root cells becomes one of them; any other driver gets a root buffer beside it for the
+# chain heads alone. Returns 1 when the driver was changed.
+proc drive_chain_heads {driver heads buffer_cell} {
+  global trunk_root_inverter trunk_root_buffer
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set lib_cell [lindex [get_lib_cells $master] 0]
+  if {[get_property $lib_cell is_inverter] || [get_property $lib_cell is_buffer]} {
+    set root [expr {[get_property $lib_cell is_inverter] ? $trunk_root_inverter : $trunk_root_buffer}]
+    set strength [regexp -inline {x[0-9]+} $master]
+    set root_strength [regexp -inline {x[0-9]+} $root]
+    if {[string range $strength 1 end] >= [string range $root_strength 1 end]} {
+      return 0
+    }
+    # The timer follows the swap in the database.
+    $inst swapMaster [[ord::get_db] findMaster $root]
+    return 1
+  }
+  if {$heads eq {}} {
+    return 0
+  }
+  set box [$inst getBBox]
+  insert_buffer -buffer_cell $buffer_cell -load_pins $heads \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name trunk_root -net_name trunk
+  global trunk_nets trunk_buffers
+  set trunk [get_nets -of_objects [lindex $heads 0]]
+  lappend trunk_nets $trunk
+  lappend trunk_buffers [get_cells -of_objects [get_pins -of_objects $trunk -filter "direction == output"]]
+  return 1
 }
 
 # Remove the buffers that synthesis put between a sample and its second and third tile

@@ -138,36 +138,83 @@ proc report_clock_balance {label corner} {
   }
 }
 
+# Tell whether a group of registers or tiles may be clocked later (ps)
+# Delaying a clock pin takes time from the paths that start there and gives it to those that end there, and the
+# hold side the other way round. On the second pass's top the balance delayed the core reset synchronizer and a
+# group of configuration registers, and their paths across the die to the trigger and the east tiles then missed
+# setup by 48 and 25 ps; on the routed database it delayed trigger registers whose hold then missed by 13 ps.
+# A group is delayed only when every path that starts at it has at least the setup guard of slack, and, when a
+# hold guard is given, every data input (scan inputs left out) has at least that much hold slack.
+proc may_delay {instances setup_guard hold_guard} {
+  set worst_setup ""
+  set worst_hold ""
+  foreach inst $instances {
+    foreach pin [get_pins -of_objects $inst] {
+      set direction [get_property $pin direction]
+      if {$direction eq "output"} {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && ($worst_setup eq "" || $slack < $worst_setup)} {
+          set worst_setup $slack
+        }
+      } elseif {$hold_guard ne "" && $direction eq "input" && ![get_property $pin is_register_clock]} {
+        set name [get_property $pin lib_pin_name]
+        if {$name in {SE SI clk} || [string match scan_* $name]} {
+          continue
+        }
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && ($worst_hold eq "" || $slack < $worst_hold)} {
+          set worst_hold $slack
+        }
+      }
+    }
+  }
+  if {$worst_setup ne "" && $worst_setup < $setup_guard} {
+    return [format "setup slack %.1f ps" $worst_setup]
+  }
+  if {$hold_guard ne "" && $worst_hold ne "" && $worst_hold < $hold_guard} {
+    return [format "hold slack %.1f ps" $worst_hold]
+  }
+  return ""
+}
+
 # Move early leaves and tiles later
 # A leaf buffer whose registers are clocked more than the tolerance before the mean gets a clock buffer in front
 # of it, which delays them by about 20 ps at SS. A tile whose registers are early gets a buffer in front of its
 # clock buffer. Each round reads the arrivals again. Upsizing late leaf buffers was tried on the tree of run
 # record 10 and made the latest leaves later, since their common parent then drove more load. So did splitting
 # a late leaves' parent into two buffers, since the copy's input wire grew as long as the half of the net it took.
-proc balance_clock {corner tolerance rounds parasitics} {
+# A group that may_delay refuses is left early and named in the log.
+proc balance_clock {corner tolerance rounds parasitics setup_guard hold_guard} {
   global clock_balance_buffer clock_balance_sizes
   set delayed 0
+  set refused [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
     lassign [clock_leaves $corner] leaves mean
     set changes 0
     dict for {leaf entry} $leaves {
       set offset [expr {[lindex $entry 0] - $mean}]
+      if {$offset >= -$tolerance || [dict exists $refused $leaf]} {
+        continue
+      }
       set cell [get_cells $leaf]
       set master [get_property $cell ref_name]
-      if {$offset >= -$tolerance} {
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      set registers {}
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} {
+          lappend registers $pin
+        }
+      }
+      set reason [may_delay [lmap pin $registers {$pin instance}] $setup_guard $hold_guard]
+      if {$reason ne ""} {
+        dict set refused $leaf 1
+        puts [format "Clock balance: %s left at %+.1f ps, %s" $leaf $offset $reason]
         continue
       }
       if {[lsearch $clock_balance_sizes $master] >= 0 && [drives_only_registers $leaf]} {
         delay_clock_pin [get_pins $leaf/A] $clock_balance_buffer clock_delay
       } else {
         # A clock gate, or a buffer that also drives other buffers: the buffer goes in front of its registers.
-        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-        set registers {}
-        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-          if {[get_property $pin is_register_clock]} {
-            lappend registers $pin
-          }
-        }
         delay_clock_pin $registers $clock_balance_buffer clock_delay
       }
       incr delayed
@@ -175,13 +222,21 @@ proc balance_clock {corner tolerance rounds parasitics} {
     }
     set insertion [tile_insertion $corner]
     foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rems_tile" *] -filter "name == clk"] {
+      set tile [get_full_name [$pin instance]]
       set offset [expr {[clock_arrival $pin $corner] + $insertion - $mean}]
-      if {$offset < -$tolerance} {
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        delay_clock_pin [get_pins [get_full_name [$driver instance]]/A] $clock_balance_buffer tile_clock_delay
-        incr delayed
-        incr changes
+      if {$offset >= -$tolerance || [dict exists $refused $tile]} {
+        continue
       }
+      set reason [may_delay [list [$pin instance]] $setup_guard $hold_guard]
+      if {$reason ne ""} {
+        dict set refused $tile 1
+        puts [format "Clock balance: %s left at %+.1f ps, %s" $tile $offset $reason]
+        continue
+      }
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      delay_clock_pin [get_pins [get_full_name [$driver instance]]/A] $clock_balance_buffer tile_clock_delay
+      incr delayed
+      incr changes
     }
     puts "Clock balance round $round: $changes changes"
     if {$changes == 0} {
@@ -191,81 +246,5 @@ proc balance_clock {corner tolerance rounds parasitics} {
       estimate_parasitics -$parasitics
     }
   }
-  puts "Clock balance: $delayed clock buffers inserted"
-}
-
-# Share a late branch's load between its buffer and a copy beside it
-# The leaves behind a repair buffer that drives nine or more of them along an edge zone came 50 to 60 ps after
-# the mean on the balanced tree of the second pass, since that one net is long and heavily loaded. The loads
-# are sorted along the longer side of their box, and the half farther from the buffer moves to a copy of it
-# placed beside it and fed from the same net, so that each drives half the load over half the span.
-proc split_clock_driver {name} {
-  set block [ord::get_db_block]
-  set master [get_property [get_cells $name] ref_name]
-  set driver_inst [sta::sta_to_db_inst [get_cells $name]]
-  set output_net [get_nets -of_objects [get_pins $name/Y]]
-  set points {}
-  foreach pin [get_pins -of_objects $output_net -filter "direction == input"] {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend points [list [get_full_name $pin] $x $y]
-  }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set points [lsort -integer -index $axis $points]
-  set box [$driver_inst getBBox]
-  set driver_position [expr {$axis == 1 ? [$box xMin] : [$box yMin]}]
-  set half [expr {[llength $points] / 2}]
-  set low [lrange $points 0 [expr {$half - 1}]]
-  set high [lrange $points $half end]
-  set low_middle [lindex [lindex $low [expr {[llength $low] / 2}]] $axis]
-  set high_middle [lindex [lindex $high [expr {[llength $high] / 2}]] $axis]
-  set moved [expr {abs($high_middle - $driver_position) >= abs($low_middle - $driver_position) ? $high : $low}]
-  set index 0
-  while {[$block findInst clock_split_$index] ne "NULL"} {
-    incr index
-  }
-  # The copy and its net are made in the database, which the timer follows.
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_split_$index]
-  set net [odb::dbNet_create $block clock_split_net_$index]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect [[$driver_inst findITerm A] getNet]
-  [$inst findITerm Y] connect $net
-  foreach point $moved {
-    set iterm [sta::sta_to_db_pin [get_pins [lindex $point 0]]]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $inst setLocation [$box xMin] [$box yMin]
-  $inst setPlacementStatus PLACED
-  puts [format "Split %s (%s): %d of %d loads to clock_split_%d" $name $master [llength $moved] [llength $points] $index]
-}
-
-# Split the drivers of late leaves
-# A leaf clocked more than the tolerance after the mean has its driver split, if that driver is a clock buffer
-# that drives at least the given number of pins.
-proc split_late_drivers {corner tolerance fanout} {
-  global clock_balance_sizes
-  lassign [clock_leaves $corner] leaves mean
-  set drivers [dict create]
-  dict for {leaf entry} $leaves {
-    set input [get_pins -quiet $leaf/A]
-    if {[lindex $entry 0] - $mean <= $tolerance || $input eq ""} {
-      continue
-    }
-    set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      continue
-    }
-    set name [get_full_name [$driver instance]]
-    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
-    if {[lsearch $clock_balance_sizes [get_property [get_cells $name] ref_name]] >= 0 && [llength $loads] >= $fanout} {
-      dict set drivers $name 1
-    }
-  }
-  foreach name [dict keys $drivers] {
-    split_clock_driver $name
-  }
-  puts "Split [dict size $drivers] clock buffers that drive late leaves"
+  puts "Clock balance: $delayed clock buffers inserted, [dict size $refused] early groups left for slack"
 }

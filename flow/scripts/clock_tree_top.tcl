@@ -90,7 +90,7 @@ report_worst_slack -min
 # Early leaf buffers and tiles get a buffer in front (see clock_balance_top.tcl). The port delays stay as read
 # above, from the mean before the balance, until the next stage reads the SDC again.
 report_clock_balance built ss
-balance_clock ss $clock_balance_tolerance $clock_balance_rounds placement
+balance_clock ss $clock_balance_tolerance $clock_balance_rounds placement $clock_balance_setup_guard ""
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 report_clock_balance balanced ss

@@ -51,8 +51,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Balance the tree on the extracted parasitics
 # The port delays stay as read above until the final stage reads the SDC again.
 report_clock_balance routed ss
-split_late_drivers ss $clock_split_tolerance $clock_split_fanout
-balance_clock ss $clock_balance_tolerance $clock_balance_rounds extracted
+# One round only: an inserted buffer takes its parent net's extracted parasitics away, so in a later round that
+# net's other leaves look early. On the second pass's top the four rounds made 33, 16, 9 and 5 changes, and the
+# trigger's output registers, whose branch a split had just taken off its parasitics, got a buffer and came 55 ps
+# after the mean at sign-off. That split of late branches is no longer made.
+balance_clock ss $clock_balance_tolerance 1 extracted $clock_balance_setup_guard $clock_balance_hold_guard
 report_clock_balance balanced ss
 
 # Repair setup, then hold, on the extracted parasitics
