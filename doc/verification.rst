@@ -279,5 +279,17 @@ levels' sign-off netlists and parasitics and failed: setup -12.9 ps at SS
 from tile 8 into the south row sum) and hold
 -8.3 ps at FF at 281 pass-through input registers, whose port budget counts
 from the mean clock arrival of all 15,635 registers when the tiles are timed
-flat. Neither level's parasitics hold the coupling between the top's M6 wires
+flat.
+
+On the third pass of the top (run record 13, commit 4224b80, working build),
+the top's full sign-off run passed the gate-level simulation (24 of 24 items),
+the scan shift passed through all sixteen chains, the floorplan check and the
+design figures passed (0.0% SLVT at the top, 0.9% for the whole design of
+241,362 cells), and the tile's sign-off run, repeated on the same tile, gave
+``SIGNOFF PASS rems_tile``. Flat timing failed: setup -2.9 ps at SS at two
+endpoints (the worst ``u_core_regs/level2[1]`` into ``level_q[25]`` of tile 6,
+whose tile pin had +15.5 ps on the tile's view at sign-off), and hold at FF -16.7 ps on the shift
+path that the sign-off also fails and -8.9 ps to -0.1 ps at 50 sample input
+registers, whose port budget again counts from the mean of all registers.
+Neither level's parasitics hold the coupling between the top's M6 wires
 over a tile and the tile's own M5, so that coupling is not timed by any check.

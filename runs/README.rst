@@ -179,8 +179,18 @@ and the fix.
      - 0
      - 2,997 um2 (cells)
      - 12_top_second_pass
+   * - Top third pass: slack-guarded clock balance, strong broadcast drivers
+     - top
+     - GDS, SIGNOFF FAIL (two pending rows of run 12 left over; hold open)
+     - +1.6 ps
+     - 0
+     - -16.7 ps (1)
+     - 0
+     - 0
+     - 2,995 um2 (cells)
+     - 13_top_third_pass
 
-The pictures are ``rems_trig_final.png`` (the routed top of run 12),
+The pictures are ``rems_trig_final.png`` (the routed top of run 13),
 ``rems_tile_final.png`` (the routed tile),
 ``rems_trig_cts.png`` (the top after its clock tree),
 ``rems_tile_global_route.png`` (the tile after global route) and

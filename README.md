@@ -13,17 +13,13 @@ twelve identical tiles (`rems_tile`, two symbol positions each) and a top
 
 The design is **not signed off**. The tile is routed to GDS and its sign-off
 run gave `SIGNOFF PASS rems_tile` (run 06). The top is routed to GDS on the
-routed tile's views. Its second pass (run 12: tile reset registers fenced at
-the LMS, a clock balance step, a thicker M8 and M9 mesh, and a bound of 1.5
-core periods on the held APB words) passes the static drop (VSS 1.596%) and
-the clock slew, and leaves open setup (-47.9 ps at SS, 28 endpoints, the core
-reset into the trigger), hold (-12.6 ps at FF, 12 endpoints inside the
-trigger) and the port skew of the trigger's registers (55.2 ps against
-45.2 ps). That run said `SIGNOFF FAIL`, because the pending list still held
-the drop row and its figures are not yet recorded in `runs/signoff.csv`
-(run 10's are); `signoff/pending` now lists run 12's items, and the run has not
-been repeated since. `make signoff` from a clean checkout has not completed
-since the top was routed (run 11).
+routed tile's views. Its third pass (run 13: a clock balance that keeps the
+slack of the paths it moves, and strong drivers on the broadcast chains) meets
+setup (+1.6 ps at SS), the port skew, the clock slew and the static drop, and
+its full sign-off run, recorded in `runs/signoff.csv`, leaves one hold miss
+open: -16.7 ps at FF on one scan shift path inside the LMS. That run said
+`SIGNOFF FAIL` only because two pending rows of run 12 no longer had a miss
+under them; `signoff/pending` now lists the hold miss alone.
 
 RTL freeze is declared at commit 016d6dd. The tile's RTL is unchanged since
 commit 69649d7 (commit 820cc10 rewrites one line of the tap recoder without
@@ -34,8 +30,8 @@ a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +10.1 ps at sign-off; top -47.9 ps (28 of 7,462 endpoints) at sign-off | runs 06, 12 |
-| Hold at FF | 8 ps uncertainty | tile +4.3 ps, top -12.6 ps (12 endpoints) at sign-off | runs 06, 12 |
+| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +10.1 ps, top +1.6 ps at sign-off | runs 06, 13 |
+| Hold at FF | 8 ps uncertainty | tile +4.3 ps; top -16.7 ps at sign-off (1 of 7,456 endpoints, a shift path) | runs 06, 13 |
 | Throughput | 24 symbols per cycle, no stall | 24.0 (`workload` run) | bench |
 | Pass-through bus | exactly two cycles, data unchanged | checked in every cycle of every run | bench |
 | SLVT share | at most 32% of cells | tile 1.0%, top 0.0% (final databases) | runs 06, 10 |
@@ -43,9 +39,9 @@ a review or a failing test.
 | Tile aspect | about 1:1.5 | 56.4 x 83.7 um, 1:1.48 | run 06 |
 | Top aspect | about 2.5:1 | 463.7 x 180.4 um, 2.57:1 | run 07 |
 | Channels | at most 12 um | 10.03 um, spine 11.88 um | run 07 |
-| Top routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations; sign-off routing and DRC (258 rules) pass | runs 09, 12 |
+| Top routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations; sign-off routing and DRC (258 rules) pass | runs 09, 13 |
 | Layers | tile M1 to M5, top to M7, M8 and M9 power | held by the floorplan check | runs 04, 05 |
-| Static drop | 3% (1% tile, 2% top) | tile 0.22% (VSS) and 0.17% (VDD), 9.27 mW; top VSS 1.596% and VDD 1.466% with every tile's current, 135.5 mW | runs 06, 12 |
+| Static drop | 3% (1% tile, 2% top) | tile 0.22% (VSS) and 0.17% (VDD), 9.27 mW; top VSS 1.662% and VDD 1.399% with every tile's current, 135.3 mW | runs 06, 13 |
 | Tile size | 25,000 cells planned | 18,391 cells routed; the plan is corrected, nothing added | runs 01, 06 |
 | Top size | 17,000 cells planned | 18,991 cells routed (1,500 of them trunk buffers); 239,683 cells with the tiles | run 10 |
 | Mutants, coverage | 26 of 30 and 14 of 20 caught; 90% lines and branches | 30 of 30 and 20 of 20; 99.3% lines, 99.0% branches | doc/verification.rst |
@@ -86,24 +82,20 @@ folder and is never committed.
 
 ## Open items
 
-- Top setup: 28 endpoints miss at SS, worst -47.9 ps, from the core reset
-  synchronizer through the bank's access and commit logic to the trigger at
-  the north-east corner (run 12).
-- Top hold: 12 endpoints miss at FF, worst -12.6 ps, from the mask to the hit
-  registers inside the trigger (run 12).
-- Top clocks: the trigger's port registers sit up to 55.2 ps from the mean at
-  SS against 45.2 ps, behind one long branch of the tree (run 12).
-- The run table holds run 10's figures for the top until a run with
-  `--record` is made on run 12's layout.
-- Flat timing, the design figures and the top's scan shift were not run on
-  run 12's top; on run 10 flat timing missed setup by 12.9 ps and hold by
-  8.3 ps.
+- Top hold: one shift path misses by 16.7 ps at FF (run 13). The ECO routes
+  every net afresh after its repair, which moves clock wires; a hold fix on
+  the routed database with an incremental route was tried and did not work
+  (run 13).
+- The top's build is not repeatable: two clean builds of the same commit at
+  the same thread count gave tiles that differ in one mirrored cell after the
+  tile's clock tree stage, and the tops built on them came out at -16.2 ps and
+  -103.2 ps of setup at global route (run 13). The figures in
+  `runs/signoff.csv` are from the working build of run 13.
+- The trigger's commit and reset paths cross the die from the register bank
+  to the pattern clock gate in one cycle: -47.9 ps in run 12, +14.1 ps in
+  run 13, where the balance left the reset synchronizer's leaf early.
 - Neither level's parasitics hold the coupling between the top's M6 wires and
   the tile's M5 shapes, so it is not timed (run 10).
-- `make signoff` from a clean checkout has not completed since the top was
-  routed: at aa689d1 the top's global route stopped on an error in the hold
-  repair, now mended, and at a55d285 the top's detailed route on the rebuilt
-  tile had not converged after 3.6 hours when it was stopped (run 11).
 
 ## Documents
 
