@@ -189,6 +189,16 @@ and the fix.
      - 0
      - 2,995 um2 (cells)
      - 13_top_third_pass
+   * - make signoff, clean checkout of 4224b80
+     - both
+     - GDS at both levels; tile PASS, top OPEN, flat timing FAIL (1 of 16 steps)
+     - -61.3 ps
+     - -159.6 ps
+     - -10.6 ps (9)
+     - 0
+     - 0
+     - 3,017 um2 (cells)
+     - 14_make_signoff_third_pass
 
 The pictures are ``rems_trig_final.png`` (the routed top of run 13),
 ``rems_tile_final.png`` (the routed tile),

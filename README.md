@@ -20,6 +20,10 @@ its full sign-off run, recorded in `runs/signoff.csv`, leaves one hold miss
 open: -16.7 ps at FF on one scan shift path inside the LMS. That run said
 `SIGNOFF FAIL` only because two pending rows of run 12 no longer had a miss
 under them; `signoff/pending` now lists the hold miss alone.
+`make signoff` on a clean checkout of the same flow (run 14) rebuilt both
+levels and ran every step: `SIGNOFF PASS rems_tile`, and a top that misses
+setup by 61.3 ps, hold and port skew, because the rebuilt tile differs from
+the working build's (see Open items).
 
 RTL freeze is declared at commit 016d6dd. The tile's RTL is unchanged since
 commit 69649d7 (commit 820cc10 rewrites one line of the tap recoder without
@@ -86,11 +90,16 @@ folder and is never committed.
   every net afresh after its repair, which moves clock wires; a hold fix on
   the routed database with an incremental route was tried and did not work
   (run 13).
-- The top's build is not repeatable: two clean builds of the same commit at
-  the same thread count gave tiles that differ in one mirrored cell after the
+- The build is not repeatable: a clean build and the working build of one
+  commit at the same thread count gave tiles that differ in one mirrored cell after the
   tile's clock tree stage, and the tops built on them came out at -16.2 ps and
-  -103.2 ps of setup at global route (run 13). The figures in
-  `runs/signoff.csv` are from the working build of run 13.
+  -103.2 ps of setup at global route, and at +1.6 ps and -61.3 ps at sign-off
+  (runs 13 and 14). The figures in `runs/signoff.csv` are from the working
+  build of run 13, so `make signoff` on a clean checkout fails the record.
+- Flat timing on run 13's top: setup -2.9 ps at two tile pins that the
+  tile's view gave +15.5 ps, hold -16.7 ps on the sign-off's shift path and
+  down to -8.9 ps at 50 sample input registers, whose budget flat timing
+  counts from the mean of all registers (run 13).
 - The trigger's commit and reset paths cross the die from the register bank
   to the pattern clock gate in one cycle: -47.9 ps in run 12, +14.1 ps in
   run 13, where the balance left the reset synchronizer's leaf early.
