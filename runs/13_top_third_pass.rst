@@ -65,11 +65,6 @@ Stages
      - -1.6 ps (-7.7 ps)
      - 0 violations after four iterations (3,723 at the first), 34 minutes
    * - ECO
-     - see sign-off
-     - see sign-off
-     - 23 balance buffers, 9 early groups left for slack; 88 short paths
-       delayed; FILL_ECO
-   * - ECO
      - +1.6 ps (sign-off)
      - -16.7 ps (sign-off, 1 endpoint)
      - 23 balance buffers in one round, 9 early groups left for slack (5 for
