@@ -41,9 +41,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 
 # Hold repair at both corners
 # The top times the tile from its Liberty view, and flat timing found hold inside a block a few ps worse than alone,
-# hence the margin (ps). The hold delay cells are freed for the repair alone, since the platform bars every xp cell,
+# hence the margin (ps). A margin of 8 left 4.3 ps at sign-off (run 06), under the 5 ps that the closure aims at. The hold delay cells are freed for the repair alone, since the platform bars every xp cell,
 # and with plain buffers the input pins took three times as many cells.
-set hold_margin 8
+set hold_margin 14
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Global route

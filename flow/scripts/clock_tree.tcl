@@ -42,8 +42,9 @@ set_dont_use [get_lib_cells $hold_cells]
 recover_vt $vt_recovery_margin placement
 
 # Legalize the repairs
+# No stage mirrors cells. The next legalization sets the orientations back anyway, and in one of three builds the
+# mirroring flipped a cell whose two orientations were equal in wire length, which changed every later stage.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew

@@ -113,7 +113,6 @@ set_dont_use [get_lib_cells $hold_cells]
 
 # Legalize the repairs
 detailed_placement -max_displacement $max_displacement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew

@@ -18,7 +18,6 @@ recover_vt $vt_recovery_margin placement
 
 # Legalize the resized cells
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 report_design_area
 report_vt_share placed

@@ -15,7 +15,6 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Legalize the repairs
 detailed_placement -max_displacement $max_displacement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -12,5 +12,3 @@ check_placement -verbose
 
 # Write the database and the DEF for the GDS
 write_stage final
-puts "Writing $build_dir/final.def"
-write_def $build_dir/final.def

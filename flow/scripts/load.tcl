@@ -74,4 +74,13 @@ proc write_stage {stage} {
   global build_dir
   puts "Writing $build_dir/$stage.odb"
   write_db $build_dir/$stage.odb
+
+  # Record the stage's digest
+  # The database file also holds the router's guides and its own ordering, so builds are compared by their DEF.
+  write_def $build_dir/$stage.def
+  set digest [lindex [exec sha256sum $build_dir/$stage.def] 0]
+  puts "Stage digest $stage $digest"
+  set out [open $build_dir/$stage.digest w]
+  puts $out "$stage $digest"
+  close $out
 }
