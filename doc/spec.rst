@@ -460,6 +460,12 @@ second. On the routed database the step makes one round, since each buffer
 takes its parent net's extracted parasitics away until the next route. The pclk tree serves only the APB side of the bridge at the south
 end of the west zone.
 
+Hold is repaired to 8 ps beyond the 8 ps uncertainty after the tree and at
+global route. On the routed database the margin is 30 ps, because the ECO
+routes every net again after its repair, so a capture clock can arrive later
+than the repair saw. On the third pass's top one shift path lost 24.7 ps in
+this way.
+
 Cells are LVT, and SLVT is used only where timing needs it (the FFE sum stage
 first). SLVT is limited to 32% of the cells at each level, because the channel
 shares a leakage budget with the instrument. The project's own script counts
@@ -614,6 +620,12 @@ keeps 361 ps less the uncertainty (334 ps) between a pin and its pin
 register, and needs far less, because every tile input and output is registered
 next to its pin. Scan ports of the tile get half the period. Paths between two
 tiles and between the top and a tile are also timed flat across the hierarchy.
+
+The tile's Liberty views are written one corner a session. Each input's setup
+and hold values are raised by what the 5% OCV takes from the path between the
+pin and its register, because the model is written without derates and the top
+derates a macro's delays but not its check values. The raise is 10 to 17 ps
+for setup at SS and 6 to 10 ps for hold at FF on the third pass's tile.
 The longest top paths run about 400 um, at about 200 ps, against the 542 ps of
 the budget.
 

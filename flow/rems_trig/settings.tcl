@@ -74,6 +74,12 @@ set tile_clock_buffer BUFx24_ASAP7_75t_L
 set hold_margin 8
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# Hold margin of the repair on the routed database (ps)
+# The ECO routes every net again after its repair, and the balance buffers' new nets are read as short until then,
+# so a capture clock can come later than the repair saw. On run 13's top one shift path lost 24.7 ps so, from
+# +8 ps in the repair to -16.7 ps at sign-off.
+set routed_hold_margin 30
+
 # Delay cells for short paths, with their delay at the fast corner and a light load (ps)
 set short_path_cells {HB1xp67_ASAP7_75t_L 12 HB2xp67_ASAP7_75t_L 18 HB3xp67_ASAP7_75t_L 25 HB4xp67_ASAP7_75t_L 32}
 set short_path_rounds 4

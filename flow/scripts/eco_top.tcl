@@ -60,6 +60,7 @@ report_clock_balance balanced ss
 
 # Repair setup, then hold, on the extracted parasitics
 # New and changed nets have no parasitics until they are routed, so the repair sees them as short.
+set hold_margin $routed_hold_margin
 repair_top_timing extracted
 
 # Route every signal again
