@@ -15,8 +15,9 @@ Top ports
 ---------
 
 Every input with a budget is captured by a register, and every output is driven
-by a register. Budgets are the delays outside the block, measured from the clock
-edge at the port. Inputs have a minimum delay of 0.
+by a register. Budgets are the delays outside the block, counted from the clock
+reference that the Rems-TRIG specification defines under Timing budgets.
+Inputs have a minimum delay of 0.
 
 ===============  ===  =====  =====  ========  ===============  ===========
 Port             Dir  Width  Edge   Clock     Budget           Reset value

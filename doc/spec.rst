@@ -451,8 +451,8 @@ Liberty model. After the tree is built, and again on the routed database, a
 balance step puts a buffer in front of each leaf buffer, clock-gated register
 group and tile whose registers are clocked more than 20 ps before the mean of
 the top's registers at SS, because the sign-off holds every port register to
-within 5% of the period of that mean and flat timing counts the port budgets
-from the mean of all registers, the tiles' included. A group is delayed only
+within 5% of the period of that mean, and the port budgets count from it
+(`Timing budgets`_). A group is delayed only
 while every path that starts at it keeps 30 ps of setup slack, and on the
 routed database only while every data path that ends at it keeps 30 ps of hold
 slack, because a later clock takes time from the first and gives it to the
@@ -588,6 +588,18 @@ Timing budgets
 The top's port budgets come from the Rems-TRIG requirements, section Targets.
 The time left inside is the period less the outside delay and the 27 ps setup
 uncertainty.
+
+Every port budget, at the top and at the tile, counts from one clock
+reference. At each corner it is the register of that level whose clock
+arrival lies nearest the mean arrival over the level's own registers, where
+a register's arrival is taken midway between its early and late arrival. At
+the top the tiles' registers are not counted, because the top's flow and
+sign-off read each tile as a macro. Flat timing reads the tiles as netlists
+and must leave their registers out too, so the top's SDC does that by name
+when it finds the tiles as hierarchy. The top's SDC, its sign-off and flat
+timing therefore count from the same register. Counting the tiles' registers
+as well would move the reference about 11 ps earlier at SS and at FF, which
+takes that much hold slack from every input register.
 
 ============================  ==================  ===========  ==================
 Ports                         Outside delay       Time inside  Port register

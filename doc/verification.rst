@@ -68,7 +68,8 @@ or when it cannot measure. Each was seen to fail on the bad input in the
 table. For every check but the SLVT share of the tile's stages, a make target
 runs the bad input and expects that failure (``make four-state-fault``,
 ``make scan-shift-tile-fault``, ``make flat-timing-fault``,
-``make design-figures-fault``, and ``make ci-floorplan``, which holds both).
+``make coupling-bound-fault``, ``make design-figures-fault``, and
+``make ci-floorplan``, which holds both).
 
 .. list-table::
    :header-rows: 1
@@ -104,11 +105,20 @@ runs the bad input and expects that failure (``make four-state-fault``,
    * - Flat timing of the twelve tiles and the top
      - ``make flat-timing``
      - No negative setup or hold slack in either mode at SS or FF, a
-       parasitic network on every loaded net, every cell linked and every
-       register clocked
-     - ``make flat-timing-fault``: a missing tile netlist, and a tile SPEF
+       parasitic network on every loaded net, every cell linked, every
+       register clocked and every port budget counted from a register of
+       the top
+     - ``make flat-timing-fault``: a missing tile netlist, a tile SPEF
        without its first net inside the tile (one clock leaf net in every
-       tile copy)
+       tile copy), and a copy of the top's SDC that counts the port budgets
+       from the mean of all registers, the tiles' included
+   * - Coupling of the top's M6 over the tiles' M5, added to the tile's
+       timing
+     - ``make coupling-bound``
+     - No negative setup or hold slack in the tile at SS or FF with the
+       bound added
+     - ``make coupling-bound-fault``: a missing tile database, and
+       extraction rules without the table of M5 under M6
    * - Design figures of both levels and of the whole design
      - ``make design-figures``
      - SLVT at most 32% of cells at each level and for the whole design.
@@ -129,7 +139,8 @@ Final netlists (``TILE_NETLIST``,      ``build/signoff/rems_tile/layout/final.v`
 ``TOP_NETLIST``)                       and the same under ``rems_trig``
 Parasitics (``TILE_PARASITICS``,       ``parasitics/SS.spef`` and ``FF.spef`` of
 ``TOP_PARASITICS``)                    each run
-Constraints                            ``rems_trig_func.sdc``, ``rems_trig_shift.sdc``
+Constraints (``FLAT_CONSTRAINTS``)     ``rems_trig_func.sdc``, ``rems_trig_shift.sdc``
+                                       in ``flow/constraints``
 Cells                                  The platform's SS and FF NLDM files in the
                                        LVT, RVT and SLVT flavours
 =====================================  ============================================
@@ -161,10 +172,56 @@ missed fails the check. Endpoints without a timing check, such as the first
 stage of a reset synchronizer, are listed and not judged, because each
 level's own sign-off judges its constraints.
 
-Note that the port delays refer to the register nearest the mean clock
-arrival of all registers of the flat design, the tiles' included. The top's
-own sign-off counts only the top's registers, so slack on port paths can
-differ by a few picoseconds between the two.
+The port budgets count from the clock reference of the specification
+(Timing budgets): the top register nearest the mean clock arrival of the
+top's own registers. The top's SDC finds the tiles as hierarchy in this
+session and leaves their registers out, so flat timing counts from the same
+register as the top's sign-off. Each session prints the reference register of
+each clock with its arrival, and fails if the reference lies inside a tile.
+
+Note that the top's sign-off reads each tile through its Liberty view, and
+the view's setup and hold values carry no derate. OpenSTA's
+``write_timing_model`` sets the SDC's derates aside while it builds the model,
+and the top applies its own derates to delays but not to check values. A
+view's setup value at an input pin is therefore short by 5% of the pin's
+internal data delay plus 5% of the tile's internal clock latency, which was
+10.8 to 17.3 ps at SS on the routed tile of run 13, and its hold value by 6.5
+to 9.9 ps at FF. Flat timing applies the derates inside the tiles and shows
+those paths as they are.
+
+Coupling over the tiles
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top routes M6 over the tiles, whose own routing stops at M5, so neither
+level's extraction sees the capacitance between them. ``make coupling-bound``
+bounds it. It reads both final databases (``TOP_DATABASE``,
+``TILE_DATABASE``), maps every M5 shape of the tile's signal nets into each of
+the twelve copies, and measures its overlap with every M6 shape of the top.
+The tile pins of every copy must land on the top's pins of that copy, or the
+check fails.
+
+Each overlap adds a plate term over its area and a fringe term along its
+edges. Both come from the platform's extraction rules
+(``rcx_patterns.rules``), since the technology LEF gives no capacitance: an
+isolated M5 wire under an M6 plane (0.0676 fF/um at 0.024 um) and an isolated
+M6 wire over an M5 plane (0.0733 fF/um at 0.032 um) give 0.712 fF/um2 of
+plate and 0.025 fF/um of fringe. A crossing of two minimum wires then adds
+about 0.003 fF.
+
+The crossings of top signal wires count twice on late paths, for an
+aggressor that switches against the tile's net, and those of supply straps
+once. Early paths keep the SPEF as extracted, which is the case of an
+aggressor that switches with the net. Each net takes its worst copy, and its
+capacitance is put on the net's pin nearest to each crossing, because the
+SPEF's inner nodes have no position. The tile is then timed with its own
+functional SDC, its netlist and both SPEFs (``read_spef -min`` as extracted,
+``-max`` with the crossings), once as extracted and once with the bound.
+``COUPLING_MILLER`` sets the factor on signal crossings.
+
+The bound leaves out the via landing pads on M5 and M6, the coupling from M7
+through gaps in M6, the shielding of one crossing by its neighbours, and the
+timing windows of the aggressors. It does not add the same capacitance to the
+top's M6 nets, which gain up to 2.5 fF each, nor to the tile's views.
 
 Design figures
 ~~~~~~~~~~~~~~
@@ -209,10 +266,12 @@ Step                       What it runs                                       Ne
 ``scan_shift_top``         Scan shift of the final top and tiles              ``top_gds``
 ``four_state``             ``make four-state``
 ``flat_timing``            ``make flat-timing``
+``coupling_bound``         ``make coupling-bound``
 ``design_figures``         ``make design-figures``
 ``floorplan_tile``         ``make floorplan-final-tile``                      ``tile_gds``
 ``floorplan_top``          ``make floorplan-final-top``                       ``top_gds``
 ``flat_timing_fault``      ``make flat-timing-fault``
+``coupling_bound_fault``   ``make coupling-bound-fault``
 ``design_figures_fault``   ``make design-figures-fault``
 =========================  =================================================  ==============
 
@@ -291,5 +350,48 @@ endpoints (the worst ``u_core_regs/level2[1]`` into ``level_q[25]`` of tile 6,
 whose tile pin had +15.5 ps on the tile's view at sign-off), and hold at FF -16.7 ps on the shift
 path that the sign-off also fails and -8.9 ps to -0.1 ps at 50 sample input
 registers, whose port budget again counts from the mean of all registers.
-Neither level's parasitics hold the coupling between the top's M6 wires
-over a tile and the tile's own M5, so that coupling is not timed by any check.
+
+Flat timing was run again on the same netlists and SPEF once the top's SDC
+left the tiles' registers out of the reference (``make flat-timing
+FLAT_JOBS=4``, 209 s). It counted the port budgets from the registers that the
+top's sign-off used, ``u_pass_through/west_stage[473]`` at SS (638.0 ps) and
+``u_nbr_exchange/nbr_ctle[13]`` at FF (414.9 ps), and the 50 sample input
+registers kept 2.3 ps of hold at FF, as at sign-off. It still failed on the
+two setup endpoints at SS (-2.9 ps) and on the shift path at FF (-16.7 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing on run 13
+     - Reference of ``clk``, SS and FF
+     - Hold at FF, sample inputs
+     - Failing hold endpoints at FF
+   * - Mean of all 15,635 registers
+     - 627.2 ps and 403.6 ps, inside tiles 3 and 0
+     - -8.9 ps (50 registers)
+     - 51
+   * - Mean of the top's own registers
+     - 638.0 ps and 414.9 ps, as the top's sign-off
+     - +2.3 ps
+     - 1 (the shift path)
+
+The coupling bound on the same routed databases (``make coupling-bound``,
+81 s, of which 54 s for the crossings) found M5 under the top's M6 on all 1,581
+tile nets that have M5, and added 0.85 pF in all on late paths, at most
+3.7 fF on one net (``net3198`` in tile 11: twice 1.54 fF of signal and 0.58 fF of
+supply crossings). The tile's timing with the bound failed:
+
+=====  ======  ===============  ============  =======  =============
+Check  Corner  Paths            As extracted  Bound    Factor 1 only
+=====  ======  ===============  ============  =======  =============
+Setup  SS      inside the tile  10.1 ps       -5.8 ps  0.9 ps
+Setup  SS      from the inputs  58.1 ps       45.5 ps  50.7 ps
+Hold   SS      inside the tile  20.5 ps       14.6 ps  17.1 ps
+Hold   FF      inside the tile  4.3 ps        3.7 ps   3.9 ps
+Hold   FF      from the inputs  11.3 ps       6.9 ps   8.6 ps
+=====  ======  ===============  ============  =======  =============
+
+The worst path is a register file read, from ``read_addr[41]`` to
+``ffe[1].equalizer/partial_q[6]``, and five endpoints of that kind miss. With a
+factor of 1 on the signal crossings, as the extraction treats the coupling it
+does see, setup keeps 0.9 ps.

@@ -21,8 +21,8 @@ define signoff_step
 endef
 
 SIGNOFF_STEP_NAMES := tile_gds tile_views top_gds signoff_tile signoff_top scan_shift_tile scan_shift_top four_state \
-	flat_timing design_figures floorplan_tile floorplan_top flat_timing_fault design_figures_fault four_state_fault \
-	scan_shift_tile_fault
+	flat_timing coupling_bound design_figures floorplan_tile floorplan_top flat_timing_fault coupling_bound_fault \
+	design_figures_fault four_state_fault scan_shift_tile_fault
 
 # Build both levels, run the sign-off command on each and then the own checks
 # Every step runs even when an earlier one fails, except those that need what failed to build. The previous
@@ -43,10 +43,12 @@ signoff:
 	$(call signoff_step,scan_shift_top,top_gds,$(MAKE) --no-print-directory scan-shift-top SCAN_TILE_ODB=$(TILE)/final.odb SCAN_TOP_ODB=$(TOP)/final.odb)
 	$(call signoff_step,four_state,,$(MAKE) --no-print-directory four-state)
 	$(call signoff_step,flat_timing,,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,coupling_bound,,$(MAKE) --no-print-directory coupling-bound)
 	$(call signoff_step,design_figures,,$(MAKE) --no-print-directory design-figures)
 	$(call signoff_step,floorplan_tile,tile_gds,$(MAKE) --no-print-directory floorplan-final-tile)
 	$(call signoff_step,floorplan_top,top_gds,$(MAKE) --no-print-directory floorplan-final-top)
 	$(call signoff_step,flat_timing_fault,,$(MAKE) --no-print-directory flat-timing-fault)
+	$(call signoff_step,coupling_bound_fault,,$(MAKE) --no-print-directory coupling-bound-fault)
 	$(call signoff_step,design_figures_fault,,$(MAKE) --no-print-directory design-figures-fault)
 	$(call signoff_step,four_state_fault,,$(MAKE) --no-print-directory four-state-fault)
 	$(call signoff_step,scan_shift_tile_fault,tile_gds,$(MAKE) --no-print-directory scan-shift-tile-fault SCAN_TILE_ODB=$(TILE)/final.odb)

@@ -66,15 +66,18 @@ TOP_DATABASE ?= $(SIGNOFF_TOP)/layout/final.odb
 TILE_PARASITICS ?= $(SIGNOFF_TILE)/parasitics
 TOP_PARASITICS ?= $(SIGNOFF_TOP)/parasitics
 FLAT_JOBS ?= 2
+COUPLING_JOBS ?= 2
 
 .PHONY: flat-timing flat-timing-fault design-figures design-figures-fault floorplan-final-tile floorplan-final-top
+.PHONY: coupling-bound coupling-bound-fault
 
 # Time the tile and the top flat, both modes at SS and FF
 flat-timing:
 	TILE_NETLIST=$(TILE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) TILE_PARASITICS=$(TILE_PARASITICS) \
 	  TOP_PARASITICS=$(TOP_PARASITICS) FLAT_JOBS=$(FLAT_JOBS) tests/flat_timing.sh
 
-# Check that flat timing rejects a missing netlist and a tile SPEF with one net left out
+# Check that flat timing rejects a missing netlist, a tile SPEF with one net left out and port budgets counted
+# from a tile's register
 FLAT_FAULT := $(CHECKS_OUT)/flat_timing_fault
 flat-timing-fault:
 	@mkdir -p $(FLAT_FAULT)/parasitics
@@ -91,7 +94,44 @@ flat-timing-fault:
 	  cat $(FLAT_FAULT)/cut.log; echo "flat timing passed a tile net without parasitics"; exit 1; fi
 	@grep -E 'no parasitics|lack parasitics' $(FLAT_FAULT)/cut.log \
 	  || { cat $(FLAT_FAULT)/cut.log; echo "flat timing failed the cut SPEF for another reason"; exit 1; }
-	@echo "flat-timing-fault: both bad inputs were rejected as expected"
+	@echo "== flat timing with the port budgets counted from the mean of all registers, the tiles' included"
+	rm -rf $(FLAT_FAULT)/constraints && cp -r flow/constraints $(FLAT_FAULT)/constraints
+	sed -i 's/\[top_mean_arrival clk\]/[at_mean_arrival clk]/' $(FLAT_FAULT)/constraints/rems_trig_common.sdc
+	@! cmp -s flow/constraints/rems_trig_common.sdc $(FLAT_FAULT)/constraints/rems_trig_common.sdc \
+	  || { echo "flat-timing-fault: the clock reference was not found"; exit 1; }
+	@if TILE_NETLIST=$(TILE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) TILE_PARASITICS=$(TILE_PARASITICS) \
+	  TOP_PARASITICS=$(TOP_PARASITICS) FLAT_CORNERS=FF FLAT_MODES=func FLAT_CONSTRAINTS=$(FLAT_FAULT)/constraints \
+	  FLAT_OUT=$(FLAT_FAULT)/reference tests/flat_timing.sh > $(FLAT_FAULT)/reference.log 2>&1; then \
+	  cat $(FLAT_FAULT)/reference.log; echo "flat timing passed port budgets counted from a tile register"; exit 1; fi
+	@grep -E 'a register inside g_tile' $(FLAT_FAULT)/reference.log \
+	  || { cat $(FLAT_FAULT)/reference.log; echo "flat timing failed the reference for another reason"; exit 1; }
+	@echo "flat-timing-fault: the three bad inputs were rejected as expected"
+
+# Time the tile with the top's M6 crossings added to its M5 nets
+coupling-bound:
+	TOP_DATABASE=$(TOP_DATABASE) TILE_DATABASE=$(TILE_DATABASE) TILE_NETLIST=$(TILE_NETLIST) \
+	  TILE_PARASITICS=$(TILE_PARASITICS) COUPLING_JOBS=$(COUPLING_JOBS) tests/coupling_bound.sh
+
+# Check that the coupling bound rejects a missing tile database and rules without the M5 and M6 tables
+COUPLING_FAULT := $(CHECKS_OUT)/coupling_bound_fault
+COUPLING_RULES ?= $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+coupling-bound-fault:
+	@mkdir -p $(COUPLING_FAULT)
+	@echo "== coupling bound without the tile database"
+	@if TOP_DATABASE=$(TOP_DATABASE) TILE_DATABASE=$(COUPLING_FAULT)/missing.odb TILE_NETLIST=$(TILE_NETLIST) \
+	  TILE_PARASITICS=$(TILE_PARASITICS) COUPLING_OUT=$(COUPLING_FAULT)/missing tests/coupling_bound.sh > $(COUPLING_FAULT)/missing.log 2>&1; then \
+	  cat $(COUPLING_FAULT)/missing.log; echo "the coupling bound passed without the tile database"; exit 1; fi
+	grep -E 'missing' $(COUPLING_FAULT)/missing.log
+	@echo "== coupling bound with rules that lack the M5 and M6 tables"
+	sed '/^Metal 5 UNDER 6$$/,/^END DIST$$/d' $(COUPLING_RULES) > $(COUPLING_FAULT)/rules
+	@! cmp -s $(COUPLING_RULES) $(COUPLING_FAULT)/rules || { echo "coupling-bound-fault: the M5 table was not found"; exit 1; }
+	@if TOP_DATABASE=$(TOP_DATABASE) TILE_DATABASE=$(TILE_DATABASE) TILE_NETLIST=$(TILE_NETLIST) \
+	  TILE_PARASITICS=$(TILE_PARASITICS) COUPLING_RULES=$(COUPLING_FAULT)/rules COUPLING_OUT=$(COUPLING_FAULT)/rules_run \
+	  tests/coupling_bound.sh > $(COUPLING_FAULT)/rules.log 2>&1; then \
+	  cat $(COUPLING_FAULT)/rules.log; echo "the coupling bound passed without the M5 table"; exit 1; fi
+	@grep -E "no table 'Metal 5 UNDER 6'" $(COUPLING_FAULT)/rules.log \
+	  || { cat $(COUPLING_FAULT)/rules.log; echo "the coupling bound failed the rules for another reason"; exit 1; }
+	@echo "coupling-bound-fault: both bad inputs were rejected as expected"
 
 # Measure SLVT share, utilization, insertion delay and skew of both levels
 design-figures:

@@ -5,6 +5,7 @@
 # TILE_NETLIST, TOP_NETLIST: final netlists (default: each level's sign-off output, layout/final.v)
 # TILE_PARASITICS, TOP_PARASITICS: folders with one SPEF a corner, CORNER.spef (default: parasitics/ of the same)
 # FLAT_CORNERS (SS FF), FLAT_MODES (func shift), FLAT_JOBS (sessions at once, 2), FLAT_OUT (build/checks/flat_timing)
+# FLAT_CONSTRAINTS: folder of the top's SDC files (flow/constraints)
 
 set -u
 cd "$(dirname "$0")/.."
@@ -19,6 +20,7 @@ corners=${FLAT_CORNERS:-SS FF}
 modes=${FLAT_MODES:-func shift}
 jobs=${FLAT_JOBS:-2}
 out=${FLAT_OUT:-build/checks/flat_timing}
+constraints=${FLAT_CONSTRAINTS:-flow/constraints}
 limit_seconds=${FLAT_SECONDS:-3600}
 library=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 
@@ -41,7 +43,7 @@ for corner in $corners; do
   done
 done
 for mode in $modes; do
-  [ -f "flow/constraints/rems_trig_$mode.sdc" ] || { echo "flat_timing: flow/constraints/rems_trig_$mode.sdc missing"; missing=1; }
+  [ -f "$constraints/rems_trig_$mode.sdc" ] || { echo "flat_timing: $constraints/rems_trig_$mode.sdc missing"; missing=1; }
 done
 [ "$missing" -eq 0 ] || fail "inputs missing"
 
@@ -85,7 +87,7 @@ for session in "${sessions[@]}"; do
   FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_LIBERTY="$(cat "$out/liberty/$corner.list")" \
     FLAT_TILE_NETLIST=$tile_netlist FLAT_TOP_NETLIST=$top_netlist \
     FLAT_TILE_SPEF=$tile_parasitics/$corner.spef FLAT_TOP_SPEF=$top_parasitics/$corner.spef \
-    FLAT_SDC=flow/constraints/rems_trig_$mode.sdc FLAT_REPORT=$out/${corner}_$mode.paths \
+    FLAT_SDC=$constraints/rems_trig_$mode.sdc FLAT_REPORT=$out/${corner}_$mode.paths \
     timeout "$limit_seconds" sta -no_init -exit tests/flat_timing.tcl > "$out/${corner}_$mode.log" 2>&1 &
   running=$((running + 1))
   if [ "$running" -ge "$jobs" ]; then

@@ -106,6 +106,32 @@ proc level_of {pin} {
   return top
 }
 
+# Check the clock reference of the port budgets
+# The specification counts every port budget from a register of the top itself, as the top's sign-off does. A
+# reference inside a tile would move the budgets by the tiles' share of the mean arrival.
+set constraints [file rootname $report].sdc
+write_sdc -no_timestamp $constraints
+set stream [open $constraints]
+set written [read $stream]
+close $stream
+set references [lsort -unique [lmap {match name} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} $written] {set name}]]
+if {[llength $references] == 0} {
+  fail "no port delay of $::env(FLAT_SDC) counts from a register"
+}
+foreach name $references {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    fail "reference pin $name not found"
+    continue
+  }
+  set latency [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  puts [format "%s: port budgets of %s count from %s, clocked at %.1f ps" $tag \
+    [join [lmap clock [get_property $pin clocks] {get_name $clock}] ", "] [get_full_name $pin] $latency]
+  if {[level_of $pin] ne "top"} {
+    fail "port budgets count from [get_full_name $pin], a register inside [level_of $pin]"
+  }
+}
+
 # Time the design
 set report_file [open $report w]
 foreach delay {max min} check {setup hold} {

@@ -15,9 +15,63 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Mean clock arrivals
+# Port budgets count from the top register nearest the mean clock arrival at the top's own registers. The flow
+# and the sign-off read each tile as a macro, which at_mean_arrival leaves out. Flat timing reads the tiles as
+# netlists, whose registers would pull the mean about 11 ps early, so there they are left out by name.
 source /opt/signoff/sdc.tcl
-set core_edge [at_mean_arrival clk]
-set apb_edge [at_mean_arrival pclk]
+proc top_mean_arrival {clock} {
+  set tiles {}
+  foreach tile [get_cells -quiet -filter "ref_name == rems_tile" *] {
+    if {[get_property $tile is_hierarchical]} {
+      lappend tiles "[get_full_name $tile]/"
+    }
+  }
+  if {[llength $tiles] == 0} {
+    return [at_mean_arrival $clock]
+  }
+
+  # Average the top's own registers at each corner
+  lassign [::clock_arrival::measure $clock] name pins
+  set own {}
+  set times {}
+  dict for {pin corners} $pins {
+    set label [get_full_name $pin]
+    set inside 0
+    foreach prefix $tiles {
+      if {[string equal -length [string length $prefix] $prefix $label]} {
+        set inside 1
+      }
+    }
+    if {$inside} continue
+    dict set own $pin $label
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  if {[dict size $own] == 0} {
+    return [list -clock $name]
+  }
+  set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+
+  # Take the register whose rising arrival is nearest that mean at every corner
+  set ranked {}
+  dict for {pin label} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set offset 0
+    dict for {corner time} [dict get $rising $name] {
+      set offset [expr {max($offset, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $offset $label $pin]
+  }
+  if {[llength $ranked] == 0} {
+    error "top_mean_arrival: $name reaches no top register upright"
+  }
+  set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+  return [list -clock $name -reference_pin [lindex $nearest 2]]
+}
+set core_edge [top_mean_arrival clk]
+set apb_edge [top_mean_arrival pclk]
 set core_period [get_property [get_clocks clk] period]
 set apb_period [get_property [get_clocks pclk] period]
 
