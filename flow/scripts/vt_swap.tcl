@@ -16,8 +16,10 @@ report_slack before
 
 # Swap by Vt and extract again until no path is short
 # The hold repair of the ECO reroutes every net, which moves the setup slack of the routed database. Only
-# footprint-equal swaps are made here, so the wires stay, and each round is timed on a fresh extraction.
-set setup_margin 5
+# footprint-equal swaps are made here, so the wires stay, and each round is timed on a fresh extraction. The
+# margin covers the coupling of the top's M6 wires over the tile, which the tile's extraction can't see and
+# which took up to 16 ps from a register-file read in the bound of run 13.
+set setup_margin 20
 for {set round 1} {$round <= 4} {incr round} {
   set swapped [speed_up_by_vt ss $setup_margin]
   puts "vt_swap round $round: $swapped cells to SLVT"
