@@ -47,10 +47,10 @@ Port             Dir  Width  Edge   Clock     Budget           Reset value
 ``scan_out``     out  16     south  both      half the period
 ===============  ===  =====  =====  ========  ===============  ===========
 
-The outputs on ``clk`` are 0 from the first core-reset edge, which the
-Rems-TRIG specification defines in section Resets, and the APB outputs are 0
-during a pclk reset apart from the case given in `Requests that meet`_.
-``pass_out`` is never reset. In scan shift both
+The outputs on ``clk`` are 0 from the edge after the first core-reset edge,
+which the Rems-TRIG specification defines in section Resets, and the APB
+outputs are 0 during a pclk reset apart from the case given in
+`Requests that meet`_. ``pass_out`` is never reset. In scan shift both
 clocks run at 10 ns, and every functional port has 40% of the period outside
 the block.
 
@@ -195,9 +195,9 @@ low) and then an access phase (both high) that is held until ``apb_ready``.
 The access starts at pclk edge P, the first rising edge at which ``apb_sel`` and
 ``apb_enable`` are both sampled high while the pclk side is out of reset. It
 acts on the registers at core edge X, the third rising clk edge strictly after
-P. A read returns R[X-1], and a write gives R[X]. Commit and disarm act at X.
-The Rems-TRIG specification, section Transfers between the clocks, derives
-these edges.
+P. A read returns R[X-1], and a write gives R[X]. A write to ``TAP_k``, a
+commit and a disarm act at X+1. The Rems-TRIG specification, section Transfers
+between the clocks, derives these edges.
 
 ``apb_ready`` is a one-cycle pulse, raised after the whole four-phase handshake
 has finished. An access takes about 8 pclk cycles, and the count depends on the
@@ -223,10 +223,10 @@ resource. Core edge X is that of the APB access, as above.
 
    * - Requests
      - Outcome
-   * - APB write to ``TAP_k`` and the LMS update of acc_k at the same edge X
-     - The write wins, and the update is lost. A write at the edge before the
-       update is updated by it. A read at X returns the value before the
-       update.
+   * - APB write to ``TAP_k`` and the LMS update of acc_k at the same edge
+     - The write takes effect at X+1. An update at X+1 is lost, and an update
+       at X+2 or later is applied to the written value. A read at X returns the
+       value before an update at X.
    * - APB access while the core is in reset
      - Completes with ``apb_slverr`` = 1 and ``apb_rdata`` = 0, and has no
        effect.
@@ -260,12 +260,17 @@ resource. Core edge X is that of the APB access, as above.
      - Commit wins, and the compare is armed with the new pattern.
    * - Write of ``PAT_LO``, ``PAT_HI`` or ``MASK`` while armed
      - No effect on the compare until the next commit.
+   * - Write of ``PAT_LO``, ``PAT_HI`` or ``MASK``, then a commit as the next
+       access
+     - The commit loads the written value, because the write acts at its own
+       edge X and the commit at edge X+1 of the next access, which is always
+       later.
    * - Commit while armed
      - The compare is reloaded and stays armed. The decoded history of the two
        slots before is kept.
    * - Disarm while a match is in flight
      - Slots compared before the disarm still fire, so a strobe can appear up
-       to edge X+1 and none after it.
+       to edge X+2 and none after it.
    * - LMS update and the FFE
      - A tap updated at edge u is used by every slot with T0(s) >= u-3.
    * - ``smp_valid`` during a core reset
@@ -285,9 +290,9 @@ Register or action written at X            First slot that uses the new value
 ``CTRL.cursor``, ``CTLE``                  T0(s) >= X
 ``THRESH_A``, ``THRESH_B``, ``LEVEL_A``,   T0(s) >= X-6
 ``LEVEL_B``
-``TAP_k``                                  T0(s) >= X-3
+``TAP_k``                                  T0(s) >= X-2
 ``CTRL.adapt_en``, ``CTRL.step``           T0(s) >= X-10 (updates at X+1 on)
-Commit, disarm                             T0(s) >= X-9 (strobes at X+2 on)
+Commit, disarm                             T0(s) >= X-8 (strobes at X+3 on)
 =========================================  ==================================
 
 Slots before the first one in the table use the old value. Because z of a window

@@ -293,9 +293,12 @@ the first valid slot has count 0.
 You write the pattern and mask into holding registers, which have no effect on
 the compare. A commit loads the holding registers into the compare and arms it,
 in one core edge. A disarm clears the armed state. The compare is disarmed from
-reset until the first commit. A commit only replaces the pattern. The stream
-history of slots s-1 and s-2 is kept, so a match that spans the commit edge can
-fire in the first compare after it.
+reset until the first commit. A commit takes the holding registers as they stand
+at the edge at which it acts (`Transfers between the clocks`_). Only one access
+is in flight at a time, so every earlier write to a holding register is
+included, also when the commit is the very next access. A commit only replaces
+the pattern. The stream history of slots s-1 and s-2 is kept, so a match that
+spans the commit edge can fire in the first compare after it.
 
 As an example, with ``MASK`` = 0 every alignment whose slots are valid matches.
 The trigger then fires with offset 0 when slots s-2 to s are valid, and with
@@ -325,6 +328,16 @@ simulation, and can be one edge later in silicon. Datapath registers have no
 reset, and their contents are ignored until valid windows have passed through
 them.
 
+The LMS and the trigger are placed far from the synchronizer, at the middle and
+the north-east end of the die. Each takes the synchronized core reset through a
+register of its own, so their registers enter and leave the reset one edge after
+the rest of the top. No access reaches them in the edge in which they are still
+in reset, because the pclk side sees the end of the core reset only through its
+own synchronizer, several pclk cycles later. The decoded-symbol registers have
+no reset. They follow the slot valid bit, which the core reset clears, so
+``sym_valid`` and ``sym_data`` are 0 from the edge after the first core-reset
+edge as well.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 18 35 35
@@ -338,7 +351,7 @@ them.
      - Every core register: configuration, taps, holding and committed
        pattern, armed, tap selector, window count, valid and cursor history,
        the core side of the APB bridge. ``sym_*`` and ``trig_*`` are 0
-       from the first core-reset edge.
+       from the edge after the first core-reset edge.
      - Pass-through bus, datapath contents, the pclk side.
    * - ``presetn``
      - 4 pclk cycles (40 ns)
@@ -352,9 +365,10 @@ carried out after the core leaves reset. A reset of 8 pclk cycles is seen by the
 two-flop synchronizer for at least 6 cycles, enough for the pclk side to drop
 its request and for the core side to return its acknowledge. In clk cycles the
 same 80 ns is about 88 cycles, far more than the four edges that carry the
-reset to the tile pin registers. The minimum length of ``presetn`` covers its
-two-flop synchronizer and two cycles in reset, in which the request drops and
-the core's acknowledge returns to 0 before the next access can start.
+reset to the tile pin registers and the three that carry it to the LMS and the
+trigger. The minimum length of ``presetn`` covers its two-flop synchronizer and
+two cycles in reset, in which the request drops and the core's acknowledge
+returns to 0 before the next access can start.
 
 No port accepts a transfer while the logic behind it is in reset. A window
 captured at an edge at which the synchronized core reset is asserted has
@@ -387,8 +401,10 @@ because of its synchronizer. The request is launched at P. The core side passes
 it through two flops, and the access is performed at the edge at which the
 second flop is 1 and the core's acknowledge is still 0. That edge, called X, is
 the third rising clk edge strictly after P. A read returns R[X-1], and a write's
-new value is R[X]. Commit and disarm act at X. This is exact in RTL simulation.
-In silicon the first synchronizer flop can resolve one clk cycle later.
+new value is R[X]. A write to ``TAP_k``, a commit and a disarm act one edge
+later, at X+1, because the register bank registers their strobes before they
+cross the die to the LMS and the trigger. This is exact in RTL simulation. In
+silicon the first synchronizer flop can resolve one clk cycle later.
 
 The whole handshake (request up, acknowledge up, request down, acknowledge down)
 finishes before ``apb_ready`` is raised, so the pclk side is idle when the next
@@ -424,8 +440,8 @@ Clock gates are the ICG cell ``ICGx1_ASAP7_75t_L`` behind the ``clock_gate``
 wrapper, with the test enable on ``scan_en``, so every gate is open in shift.
 They gate the register-file words (one gate a word), the configuration and tap
 registers, the LMS accumulators and the pattern registers. A gated register that
-has a reset value gets its gate enabled by its load enable or by the
-synchronized reset, because a synchronous reset needs a clock edge.
+has a reset value gets its gate enabled by its load enable or by the core reset
+as its unit receives it, because a synchronous reset needs a clock edge.
 Synchronizers are behind the ``sync_bit`` wrapper (two flops, one bit).
 
 
@@ -526,8 +542,13 @@ The west zone holds the input registers, the previous-window register, the
 first pass-through stage and, at its south end, the APB register bank. The east
 zone holds the decoded-symbol registers, the second pass-through stage and, at
 its north end, the pattern compare and the trigger registers. The spine holds
-the LMS (at its centre), the gather adders and the wrap register. Buses that run
-the length of the die (sample distribution, configuration and taps) use M6 over
+the LMS (at its centre), the gather adders and the wrap register. The strobes
+and resets that reach the LMS and the trigger start at a register, so that their
+wire across the die has a whole period and no logic in front of it. The register
+bank registers the strobes of ``TAP_k`` writes, commits and disarms, and the LMS
+and the trigger each take the core reset through a register of their own. The
+decoded-symbol registers need no reset (see `Resets`_). Buses that run the
+length of the die (sample distribution, configuration and taps) use M6 over
 the tile rows and drop into the spine at each tile's pins, so that the spine's
 own tracks serve the tile connections. Each such bit runs as one wire with one
 buffer in the spine at each tile column that it reaches, chained outward from
