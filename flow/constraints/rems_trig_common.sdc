@@ -117,9 +117,9 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Held words of the APB to core crossing
 # The held address, data and direction change on the pclk edge that raises the request, and nothing in the core
-# takes them but the response and the register writes, which load only on the access edge. The request's
-# first synchronizer stage takes it on edge E1 at the earliest, its second stage on E1 + T, and the access
-# edge is E1 + 2T. A held word that settles within 1.5 core periods of its pclk edge is therefore taken at
+# takes them but the response and the register writes, which load on the access edge, or one edge later for
+# the tap writes. The request's first synchronizer stage takes it on edge E1 at the earliest, its second stage
+# on E1 + T, and the access edge is E1 + 2T. A held word that settles within 1.5 core periods of its pclk edge is therefore taken at
 # least half a period before that edge, which covers the clock skew between the synchronizer and the
 # capturing registers. The sign-off's crossing check finds that every load of these words is enabled from the
 # request's synchronizer.
