@@ -220,4 +220,5 @@ ci-tile: $(TILE)/global_place.odb
 include flow/top.mk
 include flow/ci.mk
 include tests/checks.mk
+include flow/handoff.mk
 include flow/signoff.mk

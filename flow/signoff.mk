@@ -24,6 +24,9 @@ SIGNOFF_STEP_NAMES := tile_gds tile_views top_gds signoff_tile signoff_top scan_
 	flat_timing design_figures floorplan_tile floorplan_top flat_timing_fault design_figures_fault four_state_fault \
 	scan_shift_tile_fault
 
+# Hand-off views, and the bad views that their check must reject
+SIGNOFF_STEP_NAMES += handoff handoff_fault
+
 # Build both levels, run the sign-off command on each and then the own checks
 # Every step runs even when an earlier one fails, except those that need what failed to build. The previous
 # sign-off output is removed first, so that no check reads a stale netlist or SPEF.
@@ -38,6 +41,7 @@ signoff:
 
 	$(call signoff_step,signoff_tile,tile_gds,signoff run signoff/rems_tile.toml -j $(THREADS) --out build/signoff/rems_tile)
 	$(call signoff_step,signoff_top,top_gds,signoff run signoff/rems_trig.toml -D tile_views=$(TOP_VIEW_DIR) -j $(THREADS) --out build/signoff/rems_trig)
+	$(call signoff_step,handoff,top_gds,$(MAKE) --no-print-directory handoff)
 
 	$(call signoff_step,scan_shift_tile,tile_gds,$(MAKE) --no-print-directory scan-shift-tile SCAN_TILE_ODB=$(TILE)/final.odb)
 	$(call signoff_step,scan_shift_top,top_gds,$(MAKE) --no-print-directory scan-shift-top SCAN_TILE_ODB=$(TILE)/final.odb SCAN_TOP_ODB=$(TOP)/final.odb)
@@ -50,6 +54,7 @@ signoff:
 	$(call signoff_step,design_figures_fault,,$(MAKE) --no-print-directory design-figures-fault)
 	$(call signoff_step,four_state_fault,,$(MAKE) --no-print-directory four-state-fault)
 	$(call signoff_step,scan_shift_tile_fault,tile_gds,$(MAKE) --no-print-directory scan-shift-tile-fault SCAN_TILE_ODB=$(TILE)/final.odb)
+	$(call signoff_step,handoff_fault,handoff,$(MAKE) --no-print-directory handoff-fault)
 
 	@echo "signoff: step                 verdict"
 	@for step in $(SIGNOFF_STEP_NAMES); do \
