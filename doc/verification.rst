@@ -14,6 +14,13 @@ and runs each entry of ``design.json``::
 
    signoff run signoff/rems_trig.toml --only design,bench
 
+The command builds with ``--x-initial unique`` and passes each entry's
+plusargs to the simulation after its own, so an entry that holds
+``+verilator+rand+reset+2`` starts every flip-flop of the design, and every
+variable of the bench without an initial value, from a random value. The three
+reset runs do so. The other runs start from zeros, and the mutant runs of the
+command from ones.
+
 ``make -f tb/bench.mk bench-taps`` builds the same bench at 4 and 5 taps.
 
 
@@ -35,24 +42,35 @@ Runs
        reset in traffic.
    * - ``resets_core``, ``resets_apb``, ``resets_both``
      - Each reset alone and both together in mid-traffic, at the minimum
-       length, from a random start, in each cycle of a transfer between the
-       clocks, with an access in the first cycle after the reset ends. An
-       access during a core reset ends with ``apb_slverr``. The pass-through
-       bus is checked in every cycle through the resets.
+       length, from a random start state, in each cycle of a transfer between
+       the clocks, with an access in the first cycle after the reset ends. An
+       access during a core reset ends with ``apb_slverr``. Every output is
+       compared with the model from the first reset edge of its domain, and
+       the pass-through bus in every cycle through the resets.
    * - ``gaps``
      - Single and long valid gaps with a pattern across the gap, and a sweep
        of near misses: at each alignment the committed pattern with each
        single bit changed must not fire.
    * - ``taps``
      - All six taps non-zero, so that a stale neighbour changes decisions.
-   * - ``lms +cursor=0``, ``lms +cursor=1``
-     - Convergence on a known channel at each cursor offset, with the taps
-       compared in every cycle and the symbol error rate falling.
+   * - ``lms``
+     - Convergence on a known channel at cursor offset 0 and then 1, with the
+       taps compared in every cycle and the symbol error rate falling.
+       ``+cursor=0`` or ``+cursor=1`` runs one offset alone.
    * - ``cursor``
      - Cursor offset changes in traffic in both directions, with
        ``sym_valid``, the window count and the taps checked.
    * - ``extremes``
      - Every saturation point and rounding tie of both signs.
+   * - ``carries``
+     - Operands for the partial-product compressors. Tap sets give every
+       radix-4 Booth digit value at every digit of every tap, on z over its
+       full 10-bit range (a CTLE of alternating gain 2 and -2) and on 8-bit
+       z, and CTLE settings do the same for every coefficient. Then each
+       sample is chosen so that the FFE sum of its own position lands within
+       half of w_0 of a threshold or a target, with the LMS on at step 0, so
+       that an error in any column of the sum changes a decision or an
+       accumulator.
    * - ``review``
      - The cases of the second review: pattern reprogramming in traffic,
        periodic gaps with the period of the tap count, and taps loaded with
@@ -227,15 +245,18 @@ log is ``build/signoff/steps/STEP.log``.
 Mutants and coverage
 --------------------
 
-``signoff run signoff/rems_trig.toml --only coverage,mutants`` draws 30
-mutants over all modules and 20 in control logic. With the default draw every
-mutant was caught (30 of 30, one of them proved equivalent, and 20 of 20). Lines
-reached 99.3% and branches 99.0%. The lines of the APB side that are not
-reached end an access that met a core reset after its acknowledge had
-already risen.
+``signoff run signoff/rems_trig.toml --only lock,design,bench,coverage -j 4``
+passed every run of the bench, which took 23.1 s of simulation together
+on a loaded machine (``carries`` 2.2 s). Lines reached 99.3% (281 of 283) and branches 99.0% (97
+of 98). The lines of the APB side that are not reached end an access that met
+a core reset after its acknowledge had already risen.
 
-A second draw (``--seed 2``) passed its bars with four survivors, which stay
-listed here:
+``signoff run signoff/rems_trig.toml --only mutants -j 4`` draws 30 mutants
+over all modules and 20 in control logic. With the default draw every mutant
+was caught (30 of 30, two others proved equivalent, and 20 of 20). A second
+draw (``--seed 2``) passed its bars with 28 of 30 and 18 of 20 caught. Its
+four survivors are the same with and without the ``carries`` run and the
+random start of the reset runs, and they stay listed here:
 
 .. list-table::
    :header-rows: 1
@@ -246,13 +267,38 @@ listed here:
      - It changes the result only when ``presetn`` falls in the two
        ``pclk`` cycles before an access is launched. The specification
        leaves that outcome free, so no test can tell the two apart.
-   * - One carry bit of a compressor in tile 7 stuck at 1
-     - The equivalence proof did not finish and no test has been found
-       that reaches it. It stays open.
-   * - The reset of one tile stuck at 0, at the top and at the tile pin
-     - The tile resets only its write pointer, and reads count from it, so a
-       two-state simulation cannot see the fault. The four-state simulation
-       does (unknown ``sym_data`` at that tile's positions).
+   * - In tile 7, the level-1 carry of column 11 of the FFE read tree (rows
+       27 to 29, tap 5) held at 1 where the level-2 compressor ANDs it with
+       the correction row
+     - Equivalent. The term is 1 only when bit 12 of the correction row is 1.
+       At six taps that row is 2,111 plus the negation ones of all taps, and
+       a tap adds at most 277 (its Booth digits 4, 2, 1 and 0 negative), so
+       the row never exceeds 3,773 and its bits 12 to 20 are always 0. An
+       enumeration of all 512 values of a tap confirms it. The command's
+       proof did not finish, because the row comes from a register.
+   * - The reset of one tile stuck at 0, at the top (tile 3) and at the tile
+       pin (tile 6), two mutants
+     - The tile resets only its write pointer, and every read address counts
+       back from it, so the pointer only decides which word holds which
+       window. A two-state simulation gives the same outputs from any start
+       state: a copy with the reset of tile 7 held at 0 passed the reset
+       runs, ``registers``, ``workload`` and ``carries`` from three random
+       starts. The four-state simulation rejects that copy (4,299 unknown
+       values on ``sym_data`` at positions 14 and 15), because the pointer
+       never leaves its unknown start.
+
+The ``carries`` run was checked once with a copy of the bench that recorded
+each carry of every compressor in the twelve tiles, and that copy is not kept.
+The run alone takes both values at 15,072 of the 21,240 carry bits of the
+CTLE, FFE and tap recoder trees, the same bits as the eleven other runs
+together. A bit-level model of the trees, fed with random and corner operands
+over the full ranges of taps, coefficients and samples (1,200,000 sets for the
+FFE and the recoder, 480,000 for the CTLE), reached no other bit, and never
+set the remaining 6,168 (columns above the rows of a group, and columns that
+the constant rows hold at 0). A stuck-at fault placed in turn on 90 carries
+and compressor terms of tile 7 was caught by the ``carries`` run alone exactly
+when the other runs caught it (68 faults). None of the other 22 changed its
+carry for any operand set of the model, so they are taken as equivalent.
 
 Results of the own checks
 -------------------------
