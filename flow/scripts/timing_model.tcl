@@ -27,15 +27,19 @@ write_timing_model -library_name ${level}_$corner $library
 # Measure what the derates add to each input check
 # write_timing_model sets the OCV derates aside, and the top derates a macro's delays but not its check values, so
 # an input's setup and hold checks came out 7 to 17 ps kinder than flat timing. Each check is raised by the slack
-# that the derates take from the path between the pin and its register. The inputs count from the clock source
-# here, since the budget's reference register would move with the derates.
+# that the derates take from the path between the pin and its register. Each input counts from the source of
+# its own clock here, since the budget's reference register would move with the derates.
 set inputs {}
 foreach port [all_inputs] {
-  if {[get_name $port] ni {clk scan_en}} {
-    lappend inputs $port
+  set path [lindex [find_timing_paths -from $port] 0]
+  if {$path eq "" || [get_name $port] eq "scan_en"} {
+    continue
   }
+  set clock [get_property $path startpoint_clock]
+  unset_input_delay $port
+  set_input_delay 0 -clock $clock $port
+  lappend inputs $port
 }
-set_input_delay 0 -clock clk $inputs
 
 proc input_slacks {inputs} {
   set slacks [dict create]
