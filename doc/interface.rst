@@ -48,12 +48,13 @@ Port             Dir  Width  Edge   Clock     Budget           Reset value
 ``scan_out``     out  16     south  both      half the period
 ===============  ===  =====  =====  ========  ===============  ===========
 
-The outputs on ``clk`` are 0 from the edge after the first core-reset edge,
-which the Rems-TRIG specification defines in section Resets, and the APB
-outputs are 0 during a pclk reset apart from the case given in
-`Requests that meet`_. ``pass_out`` is never reset. In scan shift both
-clocks run at 10 ns, and every functional port has 40% of the period outside
-the block.
+``sym_data``, ``sym_valid``, ``trig_strobe``, ``trig_offset`` and
+``trig_count`` are 0 from the edge after the first core-reset edge, which the
+Rems-TRIG specification defines in section Resets, and stay 0 while the core is
+in reset. The APB outputs are 0 during a pclk reset apart from the case given in
+`Requests that meet`_. ``pass_out`` is never reset. In scan shift both clocks
+run at 10 ns, and every functional port has 40% of the period outside the
+block.
 
 Sample i of a window is on ``smp_data[8i+7:8i]``, position 0 first in time. A
 window is taken only when ``smp_valid`` is 1 at its capture edge and the core is
@@ -134,11 +135,13 @@ Registers
 ---------
 
 The registers are 32 bits wide at byte addresses, and ``apb_addr[1:0]`` is
-ignored. All of them are in the core clock domain. Fields read back exactly as
-written, without sign extension, and unused bits read 0. A write to a read-only
-field is ignored without an error. An address not listed here reads 0 with
-``apb_slverr`` = 1, and a write to it is ignored with ``apb_slverr`` = 1.
-``TAP_k`` for k >= ``FFE_TAPS`` is not listed.
+ignored. All of them are in the core clock domain. Fields read back as written,
+without sign extension, and unused bits read 0. The exception is ``TAP_k``,
+which the LMS changes while adaptation is enabled, so it reads back the written
+value only while ``CTRL.adapt_en`` is 0. A write to a read-only field is ignored
+without an error. An address not listed here reads 0 with ``apb_slverr`` = 1,
+and a write to it is ignored with ``apb_slverr`` = 1. ``TAP_k`` for k >=
+``FFE_TAPS`` is not listed.
 
 ===========  ===========  =====================================  ======  =============
 Address      Name         Fields                                 Access  Reset value
@@ -224,10 +227,13 @@ resource. Core edge X is that of the APB access, as above.
 
    * - Requests
      - Outcome
-   * - APB write to ``TAP_k`` and the LMS update of acc_k at the same edge
-     - The write takes effect at X+1. An update at X+1 is lost, and an update
-       at X+2 or later is applied to the written value. A read at X returns the
-       value before an update at X.
+   * - APB write to ``TAP_k`` and an LMS update of acc_k from edge X on
+     - The write takes effect at X+1. An update at X is applied to the old
+       value, is used only by the slot with T0(s) = X-3 and is then
+       overwritten by the write. An update at X+1 is lost. An update at X+2 or
+       later is applied to the written value.
+   * - APB read of ``TAP_k`` and an LMS update of acc_k at edge X
+     - The read returns the value before the update.
    * - APB access while the core is in reset
      - Completes with ``apb_slverr`` = 1 and ``apb_rdata`` = 0, and has no
        effect.
@@ -285,16 +291,17 @@ resource. Core edge X is that of the APB access, as above.
 
 A configuration write at core edge X reaches the slots as follows.
 
-=========================================  ==================================
+=========================================  ============================================
 Register or action written at X            First slot that uses the new value
-=========================================  ==================================
+=========================================  ============================================
 ``CTRL.cursor``, ``CTLE``                  T0(s) >= X
 ``THRESH_A``, ``THRESH_B``, ``LEVEL_A``,   T0(s) >= X-6
 ``LEVEL_B``
 ``TAP_k``                                  T0(s) >= X-2
-``CTRL.adapt_en``, ``CTRL.step``           T0(s) >= X-10 (updates at X+1 on)
-Commit, disarm                             T0(s) >= X-8 (strobes at X+3 on)
-=========================================  ==================================
+``CTRL.adapt_en``, ``CTRL.step``           T0(s) >= X-9 (updates at X+2 on)
+Commit                                     T0(s) >= X-8 (new-pattern strobes from X+3)
+Disarm                                     T0(s) >= X-8 (no strobe after X+2)
+=========================================  ============================================
 
 Slots before the first one in the table use the old value. Because z of a window
 is computed with the coefficients of its own slot, the first slot after a

@@ -227,8 +227,9 @@ Thresholds and levels       ``THRESH``, ``LEVEL``     Tile pin registers follow
 LMS tap k(s)                tap_sel[n+5]              Tile takes it at n+6 and
                                                       reads the correlator
                                                       entries during n+7 to n+8.
-Adaptation enable, step m   ``CTRL`` at n+10          Applied at the update edge
-                                                      n+11.
+Adaptation enable, step m   ``CTRL`` at n+9           Copied into the LMS at
+                                                      n+10, applied at the
+                                                      update edge n+11.
 Pattern, mask, armed        Committed values at n+9   Used at the compare edge
                                                       n+10.
 ==========================  ========================  ===========================
@@ -258,9 +259,12 @@ its two sign products on ``corr_out`` (-2 to 2). The top adds the twelve sums in
 two row sums at n+9 and the total S at n+10.
 
 At edge n+11 of slot s the accumulator of tap k(s) is updated when dvalid(s) is
-1 and ``CTRL.adapt_en`` was 1 at edge n+10::
+1 and ``CTRL.adapt_en`` was 1 at edge n+9::
 
-    acc_k(s) <= sat16(acc_k(s) - S(s) * 2^m)      m = CTRL.step at n+10
+    acc_k(s) <= sat16(acc_k(s) - S(s) * 2^m)      m = CTRL.step at n+9
+
+The LMS takes both fields from a copy of its own, which is loaded at every edge,
+so the update at n+11 sees ``CTRL`` as it stood after edge n+9.
 
 An update of a slot that is invalid, or that meets ``adapt_en`` = 0, is dropped
 and never applied later. Adaptation is off after reset, so you can load initial
@@ -331,12 +335,29 @@ them.
 The LMS and the trigger are placed far from the synchronizer, at the middle and
 the north-east end of the die. Each takes the synchronized core reset through a
 register of its own, so their registers enter and leave the reset one edge after
-the rest of the top. No access reaches them in the edge in which they are still
-in reset, because the pclk side sees the end of the core reset only through its
-own synchronizer, several pclk cycles later. The decoded-symbol registers have
-no reset. They follow the slot valid bit, which the core reset clears, so
-``sym_valid`` and ``sym_data`` are 0 from the edge after the first core-reset
-edge as well.
+the rest of the top. Their outputs ``trig_strobe``, ``trig_offset`` and
+``trig_count`` are therefore cleared at the edge after the first core-reset
+edge.
+
+The core side of the APB bridge performs an access only at an edge at which the
+synchronized core reset is deasserted. The pclk side sends no new request while
+its synchronizer shows the core in reset, and ends a waiting request with an
+error when it sees the reset. It sees the reset state a few pclk cycles late, so
+the core side's rule is the one that holds at every edge. After a core reset an
+access can be performed at the first edge after the last core-reset edge at the
+earliest, which is the last edge at which the LMS and the trigger are held in
+reset. The strobes of a ``TAP_k`` write, a commit and a disarm pass through one
+register, as the reset of these two units does, so they act at the next edge,
+the first at which the units are out of reset.
+
+The decoded-symbol registers have no reset. They take ``sym_valid`` from the
+last stage of the slot valid pipeline (``stage_valid[8]`` in ``slot_valid``),
+and ``sym_data`` is loaded with 0 whenever that bit is 0. The slot valid
+pipeline takes the synchronized core reset directly, like the register bank, and
+is cleared at the first core-reset edge, so ``sym_valid`` and ``sym_data`` are 0
+from the edge after. The pipeline has no placement fence, and the placer sets
+where its stages sit between the input registers in the west zone and the LMS
+and decoded-symbol registers that it feeds.
 
 .. list-table::
    :header-rows: 1
@@ -552,11 +573,14 @@ the LMS (at its centre), the gather adders and the wrap register. The strobes
 and resets that reach the LMS and the trigger start at a register, so that their
 wire across the die has a whole period and no logic in front of it. The register
 bank registers the strobes of ``TAP_k`` writes, commits and disarms, and the LMS
-and the trigger each take the core reset through a register of their own. The
-decoded-symbol registers need no reset (see `Resets`_). Buses that run the
-length of the die (sample distribution, configuration and taps) use M6 over
-the tile rows and drop into the spine at each tile's pins, so that the spine's
-own tracks serve the tile connections. Each such bit runs as one wire with one
+and the trigger each take the core reset through a register of their own.
+``CTRL.adapt_en`` and ``CTRL.step`` end at a register inside the LMS for the
+same reason, because the update spends its own period on the shift, the
+subtraction and the saturation. The decoded-symbol registers need no reset (see
+`Resets`_). Buses that run the length of the die (sample distribution,
+configuration and taps) use M6 over the tile rows and drop into the spine at
+each tile's pins, so that the spine's own tracks serve the tile connections.
+Each such bit runs as one wire with one
 buffer in the spine at each tile column that it reaches, chained outward from
 its driver, so that any cut across the die crosses it once. The chain's
 driver is at least an INVx4 or a BUFx4f, or else drives the chain through a
