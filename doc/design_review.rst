@@ -7,7 +7,10 @@ gives the failing case, its severity, the fix now in the Rems-TRIG
 specification (or the reason for none), and the bench run (``+test=NAME``) or
 run record that covers it. A row stays open until that run exists and passes.
 The plan was reviewed a second time after the fixes, and the cases found then
-are the rows R2-1 to R2-4.
+are the rows R2-1 to R2-4. A third review, of the registered strobes and
+local resets that the third pass's layout called for (run records 12 to 14),
+read only the requirements and the changed specification and interface. Its
+cases are the rows R3-1 to R3-8.
 
 The rows marked closed are covered by bench runs that passed at 6 taps in
 ``signoff run signoff/rems_trig.toml --only design,bench``, where all twelve
@@ -148,6 +151,70 @@ and 5 taps, and all passed.
      - Top sign-off runs with each tile's current from its own run: VSS
        dropped 2.205% against the top's 2% (run record 10), and 1.596% (VDD
        1.466%) with the thicker M8 and M9 mesh (run record 12)
+     - closed
+   * - R3-1
+     - ``CTRL.step`` and ``CTRL.adapt_en`` still ran from the register bank to
+       the LMS at the spine's centre (about 290 um) in the period of the
+       shift, subtract and saturation, and ``adapt_en`` ended at the
+       accumulator gates' enables (+5.9 ps in run 14).
+     - high
+     - The LMS copies both fields into its own register at every edge. A
+       ``CTRL`` write reaches slots with T0(s) >= X-9 (updates at X+2 on).
+     - Bit-exact model in every bench run, and a mutant on the copy caught by
+       ``extremes``. Layout timing waits for the next top build.
+     - open
+   * - R3-2
+     - The plan claimed a full period for the registered strobes without a
+       figure, and the strobes still end at clock gate enables.
+     - medium
+     - The routed top records the slack of the strobes into the LMS and the
+       trigger. A second register at the loads is the fallback.
+     - Run record 16
+     - open
+   * - R3-3
+     - The specification did not say whether the pclk side withholds a request
+       while the core is in reset, so an access at the first edge after the
+       reset looked possible while the LMS and the trigger were still in reset.
+     - low
+     - The core serves an access only out of core reset. The strobe register
+       and the units' reset register are one stage each, so a strobe from the
+       first access lands at the units' first edge out of reset.
+     - Only by forcing the bridge's request in a scratch harness, since the
+       pclk side's delay keeps that case out of reach of the bench.
+     - open
+   * - R3-4
+     - The row on a TAP_k write meeting an LMS update gave no outcome for an
+       update at X once the write acted at X+1.
+     - low
+     - The interface gives the outcome for updates at X, X+1 and from X+2,
+       and a separate row for a read.
+     - ``review``
+     - closed
+   * - R3-5
+     - "The outputs on clk are 0" included ``pass_out``, which has no reset.
+     - low
+     - The interface names ``sym_*`` and ``trig_*``.
+     - ``resets_core``, four-state simulation
+     - closed
+   * - R3-6
+     - One row for commit and disarm read as if a disarm gave strobes from X+3.
+     - low
+     - Separate rows for commit and disarm.
+     - ``review``
+     - closed
+   * - R3-7
+     - "Fields read back exactly as written" did not hold for TAP_k while
+       adapting.
+     - low
+     - The exception is stated.
+     - ``registers``
+     - closed
+   * - R3-8
+     - The register that clears ``sym_*`` in reset was not named.
+     - low
+     - The specification names ``stage_valid[8]`` of the slot valid pipeline
+       and its reset from the synchronizer.
+     - ``resets_core``, four-state simulation
      - closed
 
 The review also found these parts of the plan sound: the adder widths at the
