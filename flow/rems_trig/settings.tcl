@@ -84,6 +84,21 @@ set routed_hold_margin 30
 set short_path_cells {HB1xp67_ASAP7_75t_L 12 HB2xp67_ASAP7_75t_L 18 HB3xp67_ASAP7_75t_L 25 HB4xp67_ASAP7_75t_L 32}
 set short_path_rounds 4
 
+# Setup guard of the delay cells for short paths
+# A delay cell goes in only where the path's setup slack exceeds this factor times its listed delay plus the
+# setup margin. 3.5 is the ratio of an HB cell's delay at SS to its listed delay at FF on a light load.
+set short_path_setup_factor 3.5
+
+# Delay cells on the routed database
+# On run 16's top the ECO's four rounds stacked up to three delay cells on one scan input (HB4, HB4, HB2: 330 ps
+# at SS against 82 ps listed at FF, a ratio of 4.0), because a new cell's net has no extracted parasitics and
+# reads as short in each later round. After the fresh route five endpoints missed setup by up to 22.2 ps. The
+# routed ECO therefore makes one round, counts a ratio of 4.5, and keeps 25 ps of setup slack in its hold repair,
+# which covers the 14 to 25 ps that the route changed hold by in runs 13 and 16.
+set routed_short_path_rounds 1
+set routed_short_path_setup_factor 4.5
+set routed_setup_guard 25
+
 # Global route derating by layer
 # M2 in the spine and the end zones gives most of its tracks to the cells' pins, while M6 and M7 over the tile
 # rows carry long straight buses and no pins.

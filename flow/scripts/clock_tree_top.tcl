@@ -107,7 +107,7 @@ set_false_path -from [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 source flow/scripts/repair_top.tcl
-delay_short_paths $hold_margin $short_path_cells $short_path_rounds placement
+delay_short_paths $hold_margin $short_path_cells $short_path_rounds placement $setup_margin $short_path_setup_factor
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use [get_lib_cells $hold_cells]
 

@@ -31,19 +31,29 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+global_route -start_incremental
+
+# Repair slew on the extracted parasitics
+# A register file net of 163 loads read under 320 ps of slew on its global routes and 547 ps once routed (run
+# record 16), so design repair runs here too.
+repair_design
+
 # Repair hold with the delay cells
-# The routed cells are locked, so that legalization moves only the new ones.
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_pin_swap
+set_dont_use [get_lib_cells $hold_cells]
+
+# Legalize the new and resized cells alone
+# Every cell that kept its master and place is locked, so that legalization moves only the others.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-global_route -start_incremental
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_pin_swap
-set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -51,15 +61,16 @@ foreach inst $locked {
 global_route -end_incremental
 global_connect
 
-# Find the cells that were added or moved
+# Find the cells that were added, resized or moved
 set added 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $cells_before $name] || [lrange [dict get $cells_before $name] 1 2] ne [$inst getLocation]} {
+  if {![dict exists $cells_before $name]
+      || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     incr added
   }
 }
-puts "ECO added or moved $added cells"
+puts "ECO added, resized or moved $added cells"
 
 # Route again from the updated guides
 # A detailed route over the old wires stopped on pins that it could not reach, so every signal wire goes and

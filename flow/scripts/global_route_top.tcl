@@ -34,7 +34,7 @@ report_tns
 source flow/scripts/repair_top.tcl
 for {set pass 1} {$pass <= 2} {incr pass} {
   puts "Repair pass $pass"
-  repair_top_timing global_routing
+  repair_top_timing global_routing $setup_margin $short_path_rounds $short_path_setup_factor
   global_route -congestion_report_file $build_dir/congestion_repaired.rpt -verbose
   estimate_parasitics -global_routing
   report_worst_slack -max

@@ -8,8 +8,7 @@
 # is about three times slower at the slow corner than at the fast one. A cell in front of the first load of
 # the short path delays only the paths through that load, and it is placed only where that load's setup slack
 # covers the cell's slow delay.
-proc delay_short_paths {hold_margin delay_cells rounds parasitics} {
-  global setup_margin
+proc delay_short_paths {hold_margin delay_cells rounds parasitics setup_guard setup_factor} {
   set inserted 0
   set skipped 0
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -54,7 +53,7 @@ proc delay_short_paths {hold_margin delay_cells rounds parasitics} {
           set setup_slack $slack
         }
       }
-      if {$setup_slack ne "" && $setup_slack < 3.5 * $delay + $setup_margin} {
+      if {$setup_slack ne "" && $setup_slack < $setup_factor * $delay + $setup_guard} {
         incr skipped
         continue
       }
@@ -74,13 +73,15 @@ proc delay_short_paths {hold_margin delay_cells rounds parasitics} {
 }
 
 # Repair slew and setup, then hold, and legalize
-proc repair_top_timing {parasitics} {
-  global slew_margin setup_margin hold_margin hold_cells short_path_cells short_path_rounds max_displacement
+# The hold repair keeps setup_guard ps of setup slack. A delay cell is added to a path only where the path's
+# setup slack exceeds setup_factor times the cell's listed delay at the fast corner plus that guard.
+proc repair_top_timing {parasitics setup_guard rounds setup_factor} {
+  global slew_margin setup_margin hold_margin hold_cells short_path_cells max_displacement
   repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use [get_lib_cells $hold_cells]
-  delay_short_paths $hold_margin $short_path_cells $short_path_rounds $parasitics
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  delay_short_paths $hold_margin $short_path_cells $rounds $parasitics $setup_guard $setup_factor
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard
   set_dont_use [get_lib_cells $hold_cells]
   detailed_placement -max_displacement $max_displacement
   global_connect

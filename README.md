@@ -73,12 +73,13 @@ shift. `.ci/run` calls it.
 | Target | Result |
 |---|---|
 | `make tile-place`, `tile-cts`, `tile-global-route`, `tile-route`, `tile-final`, `tile-gds` | tile stages, each saving `build/rems_tile/STAGE.odb` |
-| `make views` | the routed tile's LEF and its SS and FF Liberty, each corner in a session of its own |
+| `make views` | the routed tile's LEF and its SS and FF Liberty, each corner in a session of its own, with the OCV derates carried into the input checks |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, and every own check, with a verdict for each step |
 | `make tile-taps` | synthesis at 4, 5 and 6 taps |
 | `make top-place`, `top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-final`, `top-gds` | top stages on the routed tile's views, each saving `build/rems_trig/STAGE.odb` |
 | `make top-place TOP_TILE_VIEWS=placed` | top stages on the placed tile's views |
-| `make checks`, `flat-timing`, `design-figures` | own checks: four-state simulation, scan shift at both levels, flat timing, SLVT share, utilization, skew and insertion delay |
+| `make checks`, `flat-timing`, `design-figures`, `coupling-bound` | own checks: four-state simulation, scan shift at both levels, flat timing, SLVT share, utilization, skew and insertion delay, and the top's M6 coupling added to the tile's timing |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, checked (`make handoff-fault` shows the check failing on bad views) |
 | `make -f tb/bench.mk bench-taps` | the bench at 4 and 5 taps |
 
 A stage reruns when the content of its inputs changes. `build/` is a local
