@@ -501,7 +501,10 @@ Hold is repaired to 8 ps beyond the 8 ps uncertainty after the tree and at
 global route. On the routed database the margin is 30 ps, because the ECO
 routes every net again after its repair, so a capture clock can arrive later
 than the repair saw. On the third pass's top one shift path lost 24.7 ps in
-this way.
+this way. The routed repair keeps 25 ps of setup slack. It places one
+round of delay cells, each only where the path's setup slack exceeds 4.5 times
+the cell's delay at FF plus those 25 ps, because a new cell's net has no
+extracted parasitics until the route and reads as short.
 
 Cells are LVT, and SLVT is used only where timing needs it (the FFE sum stage
 first). SLVT is limited to 32% of the cells at each level, because the channel

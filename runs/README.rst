@@ -199,6 +199,26 @@ and the fix.
      - 0
      - 3,017 um2 (cells)
      - 14_make_signoff_third_pass
+   * - Build repeatability, two clean clones of 08a4fd7
+     - tile
+     - views; equal stage digests in both clones
+     - +20.2 ps
+     - 0
+     - +13.8 ps
+     - 0
+     - not run
+     - not counted
+     - 15_build_repeatability
+   * - Top fourth pass: registered strobes, derated tile views, 30 ps routed hold margin
+     - both
+     - GDS at both levels; tile FAIL (slew), top FAIL (setup, slew)
+     - -22.2 ps (5)
+     - not read
+     - +15.8 ps
+     - 0
+     - 0
+     - 3,204 um2 (cells)
+     - 16_top_fourth_pass
 
 The pictures are ``rems_trig_final.png`` (the routed top of run 13),
 ``rems_tile_final.png`` (the routed tile),
