@@ -169,8 +169,11 @@ and 5 taps, and all passed.
      - medium
      - The routed top records the slack of the strobes into the LMS and the
        trigger. A second register at the loads is the fallback.
-     - Run record 16
-     - open
+     - Run record 16, from an extraction of the routed top at SS: commit
+       +201.1 ps, disarm +392.9 ps, TAP_k strobe +310.6 ps, the reset
+       synchronizer +187.2 ps and the units' reset registers +294.8 ps or
+       more, so no second register is needed
+     - closed
    * - R3-3
      - The specification did not say whether the pclk side withholds a request
        while the core is in reset, so an access at the first edge after the

@@ -90,11 +90,21 @@ $(TOP)/eco.odb: $(TOP)/eco.sum
 	$(call openroad_stage,rems_trig,flow/scripts/eco_top.tcl,$(TOP)/eco.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
 	@grep '^eco' $(TOP)/eco.log
 
+# Setup repair by Vt on the routed database
+# The swaps are listed in one session and applied to the routed database in another, so the wires stay.
+$(TOP)/vt_swap.sum: $(TOP)/eco.odb FORCE
+	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/vt_swap_top.tcl flow/scripts/repair_top.tcl flow/scripts/vt_apply.tcl flow/scripts/vt_speed_up.tcl flow/scripts/vt_recover.tcl)
+$(TOP)/vt_swap.odb: $(TOP)/vt_swap.sum
+	$(call openroad_stage,rems_trig,flow/scripts/vt_swap_top.tcl,$(TOP)/vt_swap.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR))
+	@grep '^vt_swap' $(TOP)/vt_swap.log
+	$(call openroad_stage,rems_trig,flow/scripts/vt_apply.tcl,$(TOP)/vt_apply.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR))
+	@grep '^vt_apply' $(TOP)/vt_apply.log
+
 # Fill and final database
-$(TOP)/final.sum: $(TOP)/eco.odb FORCE
+$(TOP)/final.sum: $(TOP)/vt_swap.odb FORCE
 	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/finish.tcl)
 $(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.sum
-	$(call openroad_stage,rems_trig,flow/scripts/finish.tcl,$(TOP)/final.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR) SOURCE_STAGE=eco)
+	$(call openroad_stage,rems_trig,flow/scripts/finish.tcl,$(TOP)/final.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR) SOURCE_STAGE=vt_swap)
 
 # GDS with the routed tile
 # The tiles' cells come from the tile's own GDS, and the technology file lists the tile's LEF after the cells'.
@@ -108,7 +118,7 @@ $(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds
 	@grep -E '^\[(ERROR|WARNING)\]' $(TOP)/gds.log || true
 	@tail -1 $(TOP)/gds.log
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-route top-eco top-final top-gds top-early ci-early-top
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-route top-eco top-vt-swap top-final top-gds top-early ci-early-top
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
@@ -117,6 +127,7 @@ top-cts: $(TOP)/cts.odb $(TOP)/cts_timing.rpt
 top-global-route: $(TOP)/global_route.odb $(TOP)/global_route_timing.rpt
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
+top-vt-swap: $(TOP)/vt_swap.odb
 top-final: $(TOP)/final.odb $(TOP)/final_timing.rpt
 top-gds: $(TOP)/final.gds
 

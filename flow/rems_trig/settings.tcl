@@ -1,8 +1,9 @@
 # Top stage settings
 
 # Cells
-set vt_flavours {LVT}
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*}
+# SLVT is read but kept out of every repair until the routed Vt swap, which alone may use it.
+set vt_flavours {LVT SLVT}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG* *_ASAP7_75t_SL}
 set tap_cell TAPCELL_ASAP7_75t_L
 
 # Tile views
@@ -98,6 +99,12 @@ set short_path_setup_factor 3.5
 set routed_short_path_rounds 1
 set routed_short_path_setup_factor 4.5
 set routed_setup_guard 25
+
+# Vt swap on the routed database (ps)
+# After the ECO's route, cells on paths under the setup margin at SS go to SLVT, which keeps the wires. No swap
+# may leave a path under the hold margin at SS or FF.
+set vt_swap_setup_margin 15
+set vt_swap_hold_margin 10
 
 # Global route derating by layer
 # M2 in the spine and the end zones gives most of its tracks to the cells' pins, while M6 and M7 over the tile

@@ -33,11 +33,6 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
 # Count what is left on the extracted parasitics
-# Each path group gives its worst path, and the least slack of them is reported.
-proc worst_slack {corner kind} {
-  set slacks [lmap path [find_timing_paths -corner $corner -path_delay $kind] {get_property $path slack}]
-  return [tcl::mathfunc::min {*}$slacks]
-}
 proc report_misses {label} {
   global corners
   foreach corner $corners {

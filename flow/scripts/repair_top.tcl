@@ -86,3 +86,9 @@ proc repair_top_timing {parasitics setup_guard rounds setup_factor} {
   detailed_placement -max_displacement $max_displacement
   global_connect
 }
+
+# Least slack of the worst paths of every group
+proc worst_slack {corner kind} {
+  set slacks [lmap path [find_timing_paths -corner $corner -path_delay $kind] {get_property $path slack}]
+  return [tcl::mathfunc::min {*}$slacks]
+}
