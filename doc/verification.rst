@@ -86,8 +86,8 @@ or when it cannot measure. Each was seen to fail on the bad input in the
 table. For every check but the SLVT share of the tile's stages, a make target
 runs the bad input and expects that failure (``make four-state-fault``,
 ``make scan-shift-tile-fault``, ``make flat-timing-fault``,
-``make coupling-bound-fault``, ``make design-figures-fault``, and
-``make ci-floorplan``, which holds both).
+``make coupling-bound-fault``, ``make design-figures-fault``,
+``make strobe-report-fault``, and ``make ci-floorplan``, which holds both).
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +143,18 @@ runs the bad input and expects that failure (``make four-state-fault``,
        Utilization, insertion delay and skew are printed without a limit.
      - ``make design-figures-fault``: a tile with 40% of its cells swapped
        to SLVT, and a missing tile SPEF
+   * - Worst setup at SS and hold at FF of the registered strobes (commit,
+       disarm, ``TAP_k`` writes), the LMS's copies of ``CTRL.adapt_en`` and
+       ``CTRL.step`` into and out of the copy, the core reset synchronizer's
+       output, and the trigger's and the LMS's reset registers into and out
+       of each, with paths to scan inputs left out
+     - ``make strobe-report`` on ``STROBE_STAGE`` (``final`` by default,
+       ``STROBE_PARASITICS`` to replace the stage's estimate)
+     - No limit, the figures go into the run record. Every named register
+       must exist and every group must have a path with a slack.
+     - ``make strobe-report-fault``: the disarm group ending at a register
+       that does not exist, and at the LMS's reset register, which it does
+       not reach
 
 
 Flat timing

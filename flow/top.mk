@@ -142,3 +142,39 @@ top-report: $(TOP)/placed_timing.rpt
 # Judge the routed top
 top-signoff: $(TOP)/final.odb $(TOP)/final.gds
 	signoff run signoff/rems_trig.toml -D tile_views=$(TOP_VIEW_DIR) -j $(THREADS) --out build/signoff/rems_trig
+
+# Report the registered strobes and the units' reset registers
+# The stage is read as it stands and never built here, so that a copied database can be reported too.
+# STROBE_PARASITICS replaces the stage's own estimate (placement, global_routing or extracted).
+STROBE_STAGE ?= final
+STROBE_PARASITICS ?=
+STROBE_REPORT := $(TOP)/$(STROBE_STAGE)_strobes.rpt
+STROBE_SESSION = LEVEL=rems_trig TILE_VIEW_DIR=$(TOP_VIEW_DIR) STAGE=$(STROBE_STAGE) PARASITICS=$(STROBE_PARASITICS)
+
+.PHONY: strobe-report strobe-report-fault
+strobe-report:
+	@echo "== rems_trig: strobe report on $(STROBE_STAGE)"
+	$(STROBE_SESSION) $(TIMED) $(OPENROAD) flow/scripts/report_strobes.tcl > $(STROBE_REPORT) 2>&1 \
+	  || { tail -n 20 $(STROBE_REPORT); exit 1; }
+	@grep '^strobe' $(STROBE_REPORT)
+
+# Check that the strobe report rejects a register that does not exist and a group without a path
+# Each bad input is a copy of the script with the disarm group's end register replaced.
+# $(1) case, $(2) replacement, $(3) expected error
+STROBE_FAULT := $(TOP)/strobe_fault
+define strobe_fault
+	sed 's|{u_pattern_trigger/armed\$$\*}|{$(2)}|' flow/scripts/report_strobes.tcl > $(STROBE_FAULT)/$(1).tcl
+	@! cmp -s flow/scripts/report_strobes.tcl $(STROBE_FAULT)/$(1).tcl || { echo "strobe-report-fault: the disarm group was not found"; exit 1; }
+	@if $(STROBE_SESSION) $(OPENROAD) $(STROBE_FAULT)/$(1).tcl > $(STROBE_FAULT)/$(1).log 2>&1; then \
+	  grep '^strobe' $(STROBE_FAULT)/$(1).log; echo "the strobe report passed the $(1) case"; exit 1; fi
+	@grep -E '$(3)' $(STROBE_FAULT)/$(1).log \
+	  || { tail -n 20 $(STROBE_FAULT)/$(1).log; echo "the strobe report failed the $(1) case for another reason"; exit 1; }
+endef
+
+strobe-report-fault:
+	@mkdir -p $(STROBE_FAULT)
+	@echo "== strobe report with a register that does not exist"
+	$(call strobe_fault,missing,u_pattern_trigger/disarmed$$*,no cell of the .* database matches: u_pattern_trigger/disarmed)
+	@echo "== strobe report with a group that has no path"
+	$(call strobe_fault,unconnected,u_lms_update/local_rst$$*,strobe disarm: no max path)
+	@echo "strobe-report-fault: both bad inputs were rejected as expected"

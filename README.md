@@ -79,6 +79,7 @@ shift. `.ci/run` calls it.
 | `make top-place`, `top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-final`, `top-gds` | top stages on the routed tile's views, each saving `build/rems_trig/STAGE.odb` |
 | `make top-place TOP_TILE_VIEWS=placed` | top stages on the placed tile's views |
 | `make checks`, `flat-timing`, `design-figures`, `coupling-bound` | own checks: four-state simulation, scan shift at both levels, flat timing, SLVT share, utilization, skew and insertion delay, and the top's M6 coupling added to the tile's timing |
+| `make strobe-report` | the worst setup at SS and hold at FF of the registered strobes, the LMS's copies of `CTRL` fields and the reset registers, in `build/rems_trig/STAGE_strobes.rpt` (`make strobe-report-fault` shows it failing on a missing register and a group without a path) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, checked (`make handoff-fault` shows the check failing on bad views) |
 | `make -f tb/bench.mk bench-taps` | the bench at 4 and 5 taps |
 
