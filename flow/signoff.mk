@@ -22,7 +22,7 @@ endef
 
 SIGNOFF_STEP_NAMES := tile_gds tile_views top_gds signoff_tile signoff_top scan_shift_tile scan_shift_top four_state \
 	flat_timing coupling_bound design_figures floorplan_tile floorplan_top flat_timing_fault coupling_bound_fault \
-	design_figures_fault four_state_fault scan_shift_tile_fault
+	design_figures_fault four_state_fault scan_shift_tile_fault strobe_report strobe_report_fault
 
 # Hand-off views, and the bad views that their check must reject
 SIGNOFF_STEP_NAMES += handoff handoff_fault
@@ -57,6 +57,8 @@ signoff:
 	$(call signoff_step,four_state_fault,,$(MAKE) --no-print-directory four-state-fault)
 	$(call signoff_step,scan_shift_tile_fault,tile_gds,$(MAKE) --no-print-directory scan-shift-tile-fault SCAN_TILE_ODB=$(TILE)/final.odb)
 	$(call signoff_step,handoff_fault,handoff,$(MAKE) --no-print-directory handoff-fault)
+	$(call signoff_step,strobe_report,top_gds,$(MAKE) --no-print-directory strobe-report)
+	$(call signoff_step,strobe_report_fault,top_gds,$(MAKE) --no-print-directory strobe-report-fault)
 
 	@echo "signoff: step                 verdict"
 	@for step in $(SIGNOFF_STEP_NAMES); do \
