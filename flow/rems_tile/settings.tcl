@@ -27,6 +27,13 @@ set grid_activity 0.2
 # Global placement
 set place_density 0.60
 
+# Fanout limit of every repair
+# The register file's read selects reached 163 loads on one buffer after the clock tree stage's repair, which
+# read under 320 ps of slew on global routes and 355 to 547 ps once routed (run records 16 and 17). A buffer added
+# on the routed database can't fix it, since its new net reads as short until routed, so the nets are split into
+# trees from placement on.
+set max_fanout 64
+
 # Scan chain, stitched after global placement
 set scan_ports {scan_in scan_out}
 

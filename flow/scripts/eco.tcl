@@ -33,12 +33,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Repair slew and fanout on the extracted parasitics
-# A register file net of 163 loads read under 320 ps of slew on its global routes and 547 ps once routed (run
-# record 16). Repair by slew alone put one buffer on its wire and left 154 loads on it, at 355 ps at sign-off,
-# because the buffer's new net has no parasitics until it is routed. The fanout limit splits the four register
-# file nets of over 100 loads instead.
-set_max_fanout 100 [current_design]
+# Repair slew on the extracted parasitics
 repair_design
 
 # Repair hold with the delay cells

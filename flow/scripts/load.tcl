@@ -31,7 +31,7 @@ if {[info exists block_libraries]} {
 # arrival, so the parasitics (placement, global_routing or extracted) are estimated first. OpenSTA can't replace
 # such a delay later in the session, so the SDC is read only here.
 proc read_stage {stage {sdc ""} {parasitics ""}} {
-  global build_dir level platform_dir dont_use_cells clock_wire_layer
+  global build_dir level platform_dir dont_use_cells clock_wire_layer max_fanout
   puts "Reading $build_dir/$stage.odb"
   read_db $build_dir/$stage.odb
   source $platform_dir/setRC.tcl
@@ -48,6 +48,9 @@ proc read_stage {stage {sdc ""} {parasitics ""}} {
     set sdc flow/constraints/${level}_func.sdc
   }
   read_sdc $sdc
+  if {[info exists max_fanout]} {
+    set_max_fanout $max_fanout [current_design]
+  }
 }
 
 # Extract a routed stage
