@@ -36,15 +36,7 @@ proc delay_short_paths {hold_margin delay_cells rounds parasitics setup_guard se
     set count 0
     dict for {key entry} $failing {
       lassign $entry pin shortfall
-      set cell [lindex $delay_cells end-1]
-      set delay [lindex $delay_cells end]
-      foreach {candidate candidate_delay} $delay_cells {
-        if {$candidate_delay >= -$shortfall} {
-          set cell $candidate
-          set delay $candidate_delay
-          break
-        }
-      }
+
       # A pin can lie on paths of several groups, or on none that is constrained.
       set setup_slack ""
       foreach setup_path [find_timing_paths -through $pin -path_delay max] {
@@ -53,7 +45,21 @@ proc delay_short_paths {hold_margin delay_cells rounds parasitics setup_guard se
           set setup_slack $slack
         }
       }
-      if {$setup_slack ne "" && $setup_slack < $setup_factor * $delay + $setup_guard} {
+
+      # Take the smallest cell that covers the shortfall, else the largest that setup can spare
+      # A scan input into a tile on the routed top lacked 34.9 ps of hold with 104 ps of setup slack, which
+      # the largest cell's guard refused, and it missed hold by 4.9 ps at sign-off (run record 17).
+      set cell ""
+      foreach {candidate candidate_delay} $delay_cells {
+        if {$setup_slack ne "" && $setup_slack < $setup_factor * $candidate_delay + $setup_guard} {
+          break
+        }
+        set cell $candidate
+        if {$candidate_delay >= -$shortfall} {
+          break
+        }
+      }
+      if {$cell eq ""} {
         incr skipped
         continue
       }
