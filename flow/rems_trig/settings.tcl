@@ -100,6 +100,11 @@ set routed_short_path_rounds 1
 set routed_short_path_setup_factor 4.5
 set routed_setup_guard 25
 
+# Slew margin of design repair on the routed database (%)
+# The ECO routes every net afresh, which took a tile output's net to the neighbour exchange from 253.6 ps of slew
+# at SS to 323.6 ps on the clean build of 5877355 (run record 17), so nets over 224 ps are buffered there.
+set routed_slew_margin 30
+
 # Vt swap on the routed database (ps)
 # After the ECO's route, cells on paths under the setup margin at SS go to SLVT, which keeps the wires. No swap
 # may leave a path under the hold margin at SS or FF.

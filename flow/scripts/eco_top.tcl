@@ -56,6 +56,7 @@ report_clock_balance balanced ss
 # Repair setup, then hold, on the extracted parasitics
 # New and changed nets have no parasitics until they are routed, so the repair sees them as short.
 set hold_margin $routed_hold_margin
+set slew_margin $routed_slew_margin
 repair_top_timing extracted $routed_setup_guard $routed_short_path_rounds $routed_short_path_setup_factor
 
 # Route every signal again
