@@ -34,7 +34,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Repair slew on the extracted parasitics
+# Scan enable is freed for this repair alone. Its fanout buffers are sized at placement, and held by case analysis
+# no later repair sees them: two of them (BUFx2 and BUFx3, about 40 loads each) reached 332 ps at sign-off.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Repair hold with the delay cells
 unset_dont_use [get_lib_cells $hold_cells]
