@@ -219,6 +219,16 @@ and the fix.
      - 0
      - 3,204 um2 (cells)
      - 16_top_fourth_pass
+   * - make signoff, clean clone of 5877355: guarded routed repair, top Vt swap
+     - both
+     - GDS at both levels; tile FAIL (slew), top FAIL (slew, levels, record; hold open)
+     - +14.6 ps
+     - 0
+     - -4.6 ps (1)
+     - 0
+     - 0
+     - 3,246 um2 (cells)
+     - 17_clean_build_fifth_pass
 
 The pictures are ``rems_trig_final.png`` (the routed top of run 13),
 ``rems_tile_final.png`` (the routed tile),

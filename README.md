@@ -76,7 +76,7 @@ shift. `.ci/run` calls it.
 | `make views` | the routed tile's LEF and its SS and FF Liberty, each corner in a session of its own, with the OCV derates carried into the input checks |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, and every own check, with a verdict for each step |
 | `make tile-taps` | synthesis at 4, 5 and 6 taps |
-| `make top-place`, `top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-final`, `top-gds` | top stages on the routed tile's views, each saving `build/rems_trig/STAGE.odb` |
+| `make top-place`, `top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-vt-swap`, `top-final`, `top-gds` | top stages on the routed tile's views, each saving `build/rems_trig/STAGE.odb` |
 | `make top-place TOP_TILE_VIEWS=placed` | top stages on the placed tile's views |
 | `make checks`, `flat-timing`, `design-figures`, `coupling-bound` | own checks: four-state simulation, scan shift at both levels, flat timing, SLVT share, utilization, skew and insertion delay, and the top's M6 coupling added to the tile's timing |
 | `make strobe-report` | the worst setup at SS and hold at FF of the registered strobes, the LMS's copies of `CTRL` fields and the reset registers, in `build/rems_trig/STAGE_strobes.rpt` (`make strobe-report-fault` shows it failing on a missing register and a group without a path) |
