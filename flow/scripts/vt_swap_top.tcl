@@ -39,6 +39,46 @@ for {set round 1} {$round <= 4} {incr round} {
   report_slack "round $round"
 }
 
+# Swap the drivers of slow transitions to SLVT
+# The ECO's fresh route can take a net over the slew limit after its repair: a broadcast trunk buffer's input read
+# 327.8 ps at SS against 320 ps at sign-off (run record 18). The SLVT flavour drives the same wires harder. Pins
+# over 300 ps count, so that the sign-off's own extraction has margin.
+set vt_swap_slew_limit 300
+set drivers [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $vt_swap_slew_limit} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict set drivers [[$driver getInst] getName] $slew
+      }
+    }
+  }
+}
+set faster 0
+dict for {name slew} $drivers {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if {[string match *_ASAP7_75t_L $master] && [llength [get_lib_cells -quiet */[string range $master 0 end-1]SL]] > 0} {
+    replace_cell $cell [string range $master 0 end-1]SL
+    incr faster
+    puts [format "vt_swap slew: %s (%s) to SLVT, %.1f ps at a load" $name $master $slew]
+  } else {
+    puts [format "vt_swap slew: %s (%s) kept, %.1f ps at a load" $name $master $slew]
+  }
+}
+puts [format "vt_swap slew: %d drivers of pins over %.0f ps, %d swapped to SLVT" [dict size $drivers] \
+  $vt_swap_slew_limit $faster]
+if {$faster > 0} {
+  extract_routed_parasitics vt_swap
+  report_slack "slew"
+}
+
 # Undo the swaps on paths that lose hold
 # An SLVT cell is faster at FF too. Each swapped cell on a path below the hold margin at either corner returns
 # to its routed master, and hold is timed again.
