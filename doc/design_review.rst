@@ -161,8 +161,11 @@ and 5 taps, and all passed.
      - The LMS copies both fields into its own register at every edge. A
        ``CTRL`` write reaches slots with T0(s) >= X-9 (updates at X+2 on).
      - Bit-exact model in every bench run, and a mutant on the copy caught by
-       ``extremes``. Layout timing waits for the next top build.
-     - open
+       ``extremes``. On the routed top of run record 18 (``make
+       strobe-report``, own extraction at SS): into the copies +498.7 ps or
+       more, out of the ``CTRL.step`` copy +154.1 ps (+42.4 ps without it in
+       run 16) and out of the ``CTRL.adapt_en`` copy +453.3 ps
+     - closed
    * - R3-2
      - The plan claimed a full period for the registered strobes without a
        figure, and the strobes still end at clock gate enables.

@@ -508,8 +508,9 @@ extracted parasitics until the route and reads as short.
 
 Cells are LVT, and SLVT is used only where timing needs it (the FFE sum stage
 first). The top takes SLVT only in a swap on its routed database, where the
-cells of paths under 15 ps of setup slack at SS change flavour and keep their
-wires, and no swap may leave a path under 10 ps of hold. SLVT is limited to 32% of the cells at each level, because the channel
+cells of paths under 15 ps of setup slack at SS, and the drivers of pins over
+300 ps of slew, change flavour and keep their wires. No swap may leave a path
+under 10 ps of hold. SLVT is limited to 32% of the cells at each level, because the channel
 shares a leakage budget with the instrument. The project's own script counts
 the share at each level.
 
