@@ -229,8 +229,18 @@ and the fix.
      - 0
      - 3,246 um2 (cells)
      - 17_clean_build_fifth_pass
+   * - make signoff, clean clone of 6114fb9: fanout-limited tile, routed slew swap
+     - both
+     - GDS at both levels; tile PASS (release PASS), top FAIL on one clock pin's slew
+     - +15.0 ps
+     - 0
+     - +6.9 ps
+     - 0
+     - 0
+     - 3,214 um2 (cells)
+     - 18_clean_build_sixth_pass
 
-The pictures are ``rems_trig_final.png`` (the routed top of run 13),
+The pictures are ``rems_trig_final.png`` (the routed top of run 18),
 ``rems_tile_final.png`` (the routed tile),
 ``rems_trig_cts.png`` (the top after its clock tree),
 ``rems_tile_global_route.png`` (the tile after global route) and

@@ -11,19 +11,18 @@ twelve identical tiles (`rems_tile`, two symbol positions each) and a top
 
 ![Routed top: two rows of six tiles, the spine between them, the west and east zones](runs/rems_trig_final.png)
 
-The design is **not signed off**. The tile is routed to GDS and its sign-off
-run gave `SIGNOFF PASS rems_tile` (run 06). The top is routed to GDS on the
-routed tile's views. Its third pass (run 13: a clock balance that keeps the
-slack of the paths it moves, and strong drivers on the broadcast chains) meets
-setup (+1.6 ps at SS), the port skew, the clock slew and the static drop, and
-its full sign-off run, recorded in `runs/signoff.csv`, leaves one hold miss
-open: -16.7 ps at FF on one scan shift path inside the LMS. That run said
-`SIGNOFF FAIL` only because two pending rows of run 12 no longer had a miss
-under them; `signoff/pending` now lists the hold miss alone.
-`make signoff` on a clean checkout of the same flow (run 14) rebuilt both
-levels and ran every step: `SIGNOFF PASS rems_tile`, and a top that misses
-setup by 61.3 ps, hold and port skew, because the rebuilt tile differs from
-the working build's (see Open items).
+The tile is signed off. `make signoff` on a clean checkout of commit 6114fb9
+(run 18) gave `SIGNOFF PASS rems_tile`, with setup +20.1 ps at SS and hold
++13.3 ps at FF, and `signoff run signoff/rems_tile.toml --release` on the same
+databases passed the release bars. The top is **not signed off**: the same
+run gave `SIGNOFF FAIL rems_trig` on one item, a clock pin that reaches
+159.3 ps of slew at TT against 60 ps, and every other check of the top passed,
+with setup +15.0 ps at SS, hold +6.9 ps at FF, no router violation and DRC and
+LVS clean. Flat timing of both netlists, the coupling bound and the design
+figures passed on that build. Two clean builds of one commit give identical
+stage databases, and the tile's stages came out identical on a second machine
+(runs 15 and 17). What stays open is listed under Open items and in
+`signoff/pending`. Release 1.0 waits for the top.
 
 RTL freeze is declared at commit 016d6dd. The tile's RTL is unchanged since
 commit 69649d7 (commit 820cc10 rewrites one line of the tap recoder without
@@ -34,20 +33,21 @@ a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +10.1 ps, top +1.6 ps at sign-off | runs 06, 13 |
-| Hold at FF | 8 ps uncertainty | tile +4.3 ps; top -16.7 ps at sign-off (1 of 7,456 endpoints, a shift path) | runs 06, 13 |
-| Throughput | 24 symbols per cycle, no stall | 24.0 (`workload` run) | bench |
+| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +20.1 ps, top +15.0 ps at sign-off | run 18, commit 6114fb9 |
+| Hold at SS and FF | 8 ps uncertainty | tile +13.3 ps, top +6.9 ps at sign-off | run 18 |
+| Port skew | port registers within 5% of the period (45.2 ps) of the mean | tile 8.3 ps, top 45.0 ps | run 18 |
+| Throughput | 24 symbols per cycle, no stall | 24.0 (`workload` run) | run 18 (bench in sign-off) |
 | Pass-through bus | exactly two cycles, data unchanged | checked in every cycle of every run | bench |
-| SLVT share | at most 32% of cells | tile 1.0%, top 0.0% (final databases) | runs 06, 10 |
-| Tile utilization | 52% | 53.2% routed | run 06 |
-| Tile aspect | about 1:1.5 | 56.4 x 83.7 um, 1:1.48 | run 06 |
-| Top aspect | about 2.5:1 | 463.7 x 180.4 um, 2.57:1 | run 07 |
-| Channels | at most 12 um | 10.03 um, spine 11.88 um | run 07 |
-| Top routing | no overflow, no violation | global route 0 overflow; detailed route 0 violations; sign-off routing and DRC (258 rules) pass | runs 09, 13 |
-| Layers | tile M1 to M5, top to M7, M8 and M9 power | held by the floorplan check | runs 04, 05 |
-| Static drop | 3% (1% tile, 2% top) | tile 0.22% (VSS) and 0.17% (VDD), 9.27 mW; top VSS 1.662% and VDD 1.399% with every tile's current, 135.3 mW | runs 06, 13 |
-| Tile size | 25,000 cells planned | 18,391 cells routed; the plan is corrected, nothing added | runs 01, 06 |
-| Top size | 17,000 cells planned | 18,991 cells routed (1,500 of them trunk buffers); 239,683 cells with the tiles | run 10 |
+| SLVT share | at most 32% of cells | tile 1.3%, top 0.3% (75 of 22,947; whole design 1.2%) | run 18 |
+| Tile utilization | 52% | 53.9% routed | run 18 |
+| Tile die | at most 4,830 um2, about 1:1.5 | 56.43 x 83.70 um (4,723 um2), 1:1.48 | run 18 |
+| Top die | at most 84,700 um2, about 2.5:1 | 463.70 x 180.36 um (83,633 um2), 2.57:1 | run 18 |
+| Channels and spine | at most 12 um | channels 10.03 um, spine 11.88 um | run 07 (floorplan unchanged) |
+| Routing | no overflow, no violation | both levels 0 overflow and 0 router violations; DRC and LVS pass at both levels | run 18 |
+| Static drop | 3% (1% tile, 2% top) | tile 0.142%, top 1.686% | run 18 |
+| Power | reported | tile 9.31 mW, top 136.5 mW with every tile | run 18 |
+| Tile size | 25,000 cells planned | 18,785 cells routed; the plan is corrected, nothing added | runs 01, 18 |
+| Top size | 17,000 cells planned | 22,947 cells routed | run 18 |
 | Mutants, coverage | 26 of 30 and 14 of 20 caught; 90% lines and branches | 30 of 30 and 20 of 20; 99.3% lines, 99.0% branches | doc/verification.rst |
 
 ## Tools
@@ -88,25 +88,36 @@ folder and is never committed.
 
 ## Open items
 
-- Top hold: one shift path misses by 16.7 ps at FF (run 13). The ECO routes
-  every net afresh after its repair, which moves clock wires; a hold fix on
-  the routed database with an incremental route was tried and did not work
-  (run 13).
-- The build is not repeatable: a clean build and the working build of one
-  commit at the same thread count gave tiles that differ in one mirrored cell after the
-  tile's clock tree stage, and the tops built on them came out at -16.2 ps and
-  -103.2 ps of setup at global route, and at +1.6 ps and -61.3 ps at sign-off
-  (runs 13 and 14). The figures in `runs/signoff.csv` are from the working
-  build of run 13, so `make signoff` on a clean checkout fails the record.
-- Flat timing on run 13's top: setup -2.9 ps at two tile pins that the
-  tile's view gave +15.5 ps, hold -16.7 ps on the sign-off's shift path and
-  down to -8.9 ps at 50 sample input registers, whose budget flat timing
-  counts from the mean of all registers (run 13).
-- The trigger's commit and reset paths cross the die from the register bank
-  to the pattern clock gate in one cycle: -47.9 ps in run 12, +14.1 ps in
-  run 13, where the balance left the reset synchronizer's leaf early.
-- Neither level's parasitics hold the coupling between the top's M6 wires and
-  the tile's M5 shapes, so it is not timed (run 10).
+- The top's clock slew, the one item in `signoff/pending`: the register
+  `u_pass_through/west_stage[8]` hangs on a level-4 net of the top's clock
+  tree, which the tree builder's long-wire repair drives with one buffer
+  (BUFx16f) across 50 um to eight leaf buffers, and its clock pin reaches
+  159.3 ps at TT against 60 ps (run 18). The later stages leave clock nets
+  alone, so the fix belongs to the tree itself.
+- The top's port skew passes with 0.1 ps to spare (45.0 ps against 45.2 ps
+  at SS, run 18).
+
+Beyond the sign-off, these parts of the closure plan were not done or not
+fully shown:
+
+- The top's clock is a tree built by the stock tree builder and balanced by a
+  script that delays early register groups, not a designed trunk with
+  matched taps. After the routed balance its leaves spread from -69.1 to
+  +54.9 ps around the mean at SS, and the port registers meet the 45.2 ps
+  port skew at 45.0 ps (run 18).
+- The top's ECO is not incremental. It routes every signal net afresh after
+  its repair, so the hold margin of the routed repair (30 ps) covers the
+  change that the route makes to the clock (14 to 25 ps in runs 13 and 16).
+  The cause of the 205,000 router violations of the earlier incremental
+  attempt was not found.
+- The coupling between the top's M6 and the tile's M5 is bounded, not
+  extracted: with every crossing added to the tile's late paths, setup inside
+  the tile keeps +0.4 ps at SS (run 18), far under the +10 ps that closure
+  aimed at.
+- Flat timing gives setup +14.3 ps across a tile edge where the top's
+  sign-off, on the tile's views, gives +15.0 ps for the whole top, so this
+  build does not show that a view is never kinder than the flat netlist at
+  every pin.
 
 ## Documents
 
