@@ -13,7 +13,10 @@ tile under it), which are the databases of the sign-off run recorded in
 runs. Outline, pin map, layers and bump grid are fixed by the floorplan and
 the sign-off configuration. Timing, drop, power and the scan chains of the top
 come from a build, so the next clean build will change them, and its run
-record gives the new values.
+record gives the new values. Those of the latest clean build, in which the top
+is not yet signed off, are in run record 18 (insertion at SS: the top's clk
+637.4 ps mean, the tile pins 485.1 to 533.1 ps, the tile 147.6 ps; top drop
+1.686%, 136.5 mW).
 
 
 Hand-off views
