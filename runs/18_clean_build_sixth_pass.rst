@@ -156,6 +156,9 @@ SPEF beside ``make signoff`` (same commands and inputs as its steps):
   SS: tile 147.6 ps mean (skew 15.0 ps), top clk 637.4 ps mean (485.1 to
   683.3 ps, the tile pins 485.1 to 533.1 ps).
 - Strobe report: above.
-- Scan shift of the top, through all 16 chains: PASS on the databases before
-  the slew swap, which changed one cell's flavour and no connection; the run
-  on the final netlist was still going when this record was written.
+- Scan shift of the top, through all 16 chains (``make scan-shift-top`` on
+  the final databases with ``SCAN_SHIFT_SECONDS=3600``): PASS, in about 25
+  minutes beside the sign-off runs. The 1,800 s default of the step inside
+  ``make signoff`` leaves little room on a loaded machine.
+- Inside ``make signoff``: handoff and the tile's scan shift passed. Its later
+  steps were still running when this record was written.
