@@ -28,6 +28,8 @@ SIGNOFF_STEP_NAMES := tile_gds tile_views top_gds signoff_tile signoff_top scan_
 SIGNOFF_STEP_NAMES += handoff handoff_fault
 
 # Build both levels, run the sign-off command on each and then the own checks
+# The top's scan shift took about 25 minutes in Icarus with other runs beside it (run record 18), so it gets an
+# hour in place of the script's default half hour.
 # Every step runs even when an earlier one fails, except those that need what failed to build. The previous
 # sign-off output is removed first, so that no check reads a stale netlist or SPEF.
 .PHONY: signoff
@@ -44,7 +46,7 @@ signoff:
 	$(call signoff_step,handoff,top_gds,$(MAKE) --no-print-directory handoff)
 
 	$(call signoff_step,scan_shift_tile,tile_gds,$(MAKE) --no-print-directory scan-shift-tile SCAN_TILE_ODB=$(TILE)/final.odb)
-	$(call signoff_step,scan_shift_top,top_gds,$(MAKE) --no-print-directory scan-shift-top SCAN_TILE_ODB=$(TILE)/final.odb SCAN_TOP_ODB=$(TOP)/final.odb)
+	$(call signoff_step,scan_shift_top,top_gds,SCAN_SHIFT_SECONDS=3600 $(MAKE) --no-print-directory scan-shift-top SCAN_TILE_ODB=$(TILE)/final.odb SCAN_TOP_ODB=$(TOP)/final.odb)
 	$(call signoff_step,four_state,,$(MAKE) --no-print-directory four-state)
 	$(call signoff_step,flat_timing,,$(MAKE) --no-print-directory flat-timing)
 	$(call signoff_step,coupling_bound,,$(MAKE) --no-print-directory coupling-bound)

@@ -68,7 +68,8 @@ $(TOP)/placed.odb: $(TOP)/placed.sum
 	$(call openroad_stage,rems_trig,flow/scripts/detail_place_top.tcl,$(TOP)/placed.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR))
 
 $(TOP)/cts.sum: $(TOP)/placed.odb FORCE
-	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/clock_tree_top.tcl flow/scripts/clock_balance_top.tcl flow/scripts/repair_top.tcl)
+	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/clock_tree_top.tcl flow/scripts/clock_balance_top.tcl flow/scripts/clock_repair_top.tcl \
+	  flow/scripts/repair_top.tcl)
 $(TOP)/cts.odb: $(TOP)/cts.sum
 	$(call openroad_stage,rems_trig,flow/scripts/clock_tree_top.tcl,$(TOP)/cts.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR))
 

@@ -49,6 +49,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_cluster_size 12
 set clock_cluster_diameter 30
 
+# Clock repeaters (ps, um)
+# Clock nets whose estimated slew at SS exceeds the limit get a repeater for each group of far loads.
+set clock_repeater_slew 60
+set clock_repeater_reach 40
+set clock_repeater_buffer BUFx12f_ASAP7_75t_L
+set clock_repeater_rounds 3
+
 # Clock balance after the tree (ps)
 # Leaf buffers of these sizes, and tiles, whose registers are clocked more than the tolerance before the mean of
 # the top's registers at SS get a buffer in front, up to one a round.

@@ -61,6 +61,11 @@ puts "Inserted [llength [get_cells tile_clock_buffer_*]] tile clock buffers"
 # Build the tree
 # The top's registers, its clock gates and the tiles' clock buffers hang on one tree from the clk port on the west
 # edge. The tree builder balances each tile by its buffer's arrival plus the insertion delay of its view.
+# Obstruction awareness is off. With it, every branch buffer that fell on a tile went to the spine, and the
+# branches to the corners of the end zones took one to two buffer stages more than the rest. Their port
+# registers came 48 ps after the mean at SS after the tree (run 18, wires estimated), and 45.0 ps on the routed top,
+# against 45.2 ps allowed. Without it the branch buffers are legalized into the nearest channel, and the latest
+# port register came 26 ps after the mean on the same placement.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 clock_tree_synthesis \
@@ -69,7 +74,14 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  -repair_clock_nets
+  -repair_clock_nets \
+  -no_obstruction_aware
+
+# Mend the long branches
+source flow/scripts/clock_repair_top.tcl
+set_propagated_clock [all_clocks]
+move_stray_sinks $clock_cluster_diameter
+repeat_clock_nets $clock_repeater_slew $clock_repeater_reach $clock_repeater_buffer $clock_repeater_rounds
 
 # Legalize the tree
 detailed_placement -max_displacement $max_displacement
