@@ -57,7 +57,55 @@ report_clock_balance balanced ss
 # New and changed nets have no parasitics until they are routed, so the repair sees them as short.
 set hold_margin $routed_hold_margin
 set slew_margin $routed_slew_margin
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] 1
+}
 repair_top_timing extracted $routed_setup_guard $routed_short_path_rounds $routed_short_path_setup_factor
+
+# Move the new hold cells beside their loads
+# The hold repair puts its cells beside the driver, and reads their new nets as short. On run 19's top two HB4
+# cells at the scan_in[13] port then drove a 15 fF wire to a scan input in the spine, 140 ps at SS where the
+# repair had counted about 60, and setup missed by 91 ps after the route. Beside its loads a hold cell drives a
+# short net, and the original driver keeps the wire that it drove before the repair. A chain of new cells moves
+# one cell a pass.
+set hold_cell_reach 10
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $old_cells [$inst getName]] || [[$inst getMaster] getName] ni $hold_cells} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads [lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set far 0
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load load_x load_y
+      set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+      incr sum_x $load_x
+      incr sum_y $load_y
+    }
+    if {[ord::dbu_to_microns $far] > $hold_cell_reach} {
+      $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+      incr moved
+    }
+  }
+  puts "Hold cells moved beside their loads, pass $pass: $moved"
+  if {$moved == 0} {
+    break
+  }
+  detailed_placement -max_displacement $max_displacement
+}
 
 # Route every signal again
 # The incremental global route stops on GRT-0229 at the top, so the ECO routes afresh from a new global route,
