@@ -497,6 +497,46 @@ second. On the routed database the step makes one round, since each buffer
 takes its parent net's extracted parasitics away until the next route. The pclk tree serves only the APB side of the bridge at the south
 end of the west zone.
 
+The tree builder works without its obstruction awareness. With it, every
+branch buffer that fell on a tile was moved into the spine, and the branches
+to the corners of the end zones took one or two buffer stages more than the
+rest. Without it, each branch buffer is legalized into the nearest channel,
+spine or end zone. Three repairs follow the builder. A register that it left on
+a branch net, among leaf buffers, joins the leaf net of its nearest neighbour
+with the same clock source. The builder's branch points follow a grid that the
+end zones' registers dominate, so the leaves at the centre of the spine hang at
+the end of long branches. A leaf buffer whose input is clocked more than 20 ps
+after the median of the leaves at SS, and lies more than 40 um from its
+driver, is tapped from the nearest earlier branch within 40 um through a chain
+of BUFx4 cells beside it, which brings it back to the median. A clock net whose
+estimated slew at SS exceeds 60 ps gets a BUFx12f repeater for each group of
+loads more than 40 um from its driver, at the group's centre, or half way to a
+lone load.
+
+The tree is held to these targets:
+
+==========================  ====================  ==============================
+Item                        Target                Reason
+==========================  ====================  ==============================
+Clock slew at a register    60 ps at TT           The sign-off's limit on ASAP7.
+Slew on the tree's nets     60 ps at SS,          A slow branch delays its leaf
+                            estimated after the   buffers by its slew, so the
+                            tree                  leaves behind it come late.
+Port registers              within 45.2 ps of     5% of the period, the
+                            the mean at every     sign-off's limit. The port
+                            corner                budgets count from the mean.
+Port registers after the    within 30 ps of the   Leaves 15 ps for what the
+tree                        mean at SS            route and the routed ECO
+                                                  change.
+Tile clock pins             the mean less the     The tile's registers then
+                            tile's insertion      share the top's mean, so the
+                            delay from its view   tile's port budgets hold at
+                                                  the top.
+==========================  ====================  ==============================
+
+Each run record gives the spread of the leaves and of the port registers
+around the mean.
+
 Hold is repaired to 8 ps beyond the 8 ps uncertainty after the tree and at
 global route. On the routed database the margin is 30 ps, because the ECO
 routes every net again after its repair, so a capture clock can arrive later

@@ -95,6 +95,86 @@ proc move_stray_sinks {reach} {
   puts "Clock repair: [llength $strays] registers on branch nets"
 }
 
+# Tap late far leaves from an earlier branch
+# The tree's branch points follow a grid that the end zones' registers dominate, so the clusters at the centre
+# of the spine hang at the end of long branches. On run 19's top the leaves of the slot-valid registers there
+# hung 144 um from their level-4 branch buffer, and an input register among them came 62 ps after the mean at
+# global route. A leaf buffer of the register tree whose input is clocked more than the tolerance after the
+# median of the leaves, and lies further than the reach from its driver, is tapped from the nearest earlier
+# branch net of the same tree within the reach. Buffers beside it then bring it back to the median, one at a
+# time, and the balance that follows evens out the rest.
+proc tap_late_leaves {tree corner reach tolerance buffer_cell} {
+  set leaves [lsort -command compare_names [get_cells -quiet clkbuf_leaf_*_$tree]]
+  if {[llength $leaves] == 0} {
+    error "no leaf buffers of $tree"
+  }
+  set arrivals {}
+  foreach leaf $leaves {
+    lappend arrivals [clock_arrival [get_pins [get_full_name $leaf]/A] $corner]
+  }
+  set target [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+  puts [format "Clock repair: median arrival at the %d leaf buffers of %s %.1f ps at %s" [llength $leaves] $tree \
+    $target $corner]
+
+  set branches {}
+  foreach net [get_nets -quiet clknet_*_$tree] {
+    if {[string match clknet_leaf_* [get_full_name $net]]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      lappend branches [list $net [pin_location $driver] [clock_arrival $driver $corner]]
+    }
+  }
+
+  set tapped 0
+  foreach leaf $leaves arrival $arrivals {
+    set input [get_pins [get_full_name $leaf]/A]
+    set old_net [get_nets -of_objects $input]
+    set driver [get_pins -quiet -of_objects $old_net -filter "direction == output"]
+    set location [pin_location $input]
+    if {$arrival <= $target + $tolerance || [manhattan $location [pin_location $driver]] <= $reach} {
+      continue
+    }
+    set nearest ""
+    set nearest_distance $reach
+    foreach entry $branches {
+      lassign $entry net branch_location branch_arrival
+      set distance [manhattan $location $branch_location]
+      if {$branch_arrival < $target - $tolerance && $distance < $nearest_distance} {
+        set nearest $net
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq ""} {
+      puts [format "Clock repair: %s stays %+.1f ps from the median, no earlier branch within %s um" \
+        [get_full_name $leaf] [expr {$arrival - $target}] $reach]
+      continue
+    }
+    disconnect_pin $old_net $input
+    connect_pin $nearest $input
+    set buffers 0
+    while 1 {
+      estimate_parasitics -placement
+      set new_arrival [clock_arrival $input $corner]
+      if {$new_arrival >= $target - $tolerance / 2 || $buffers >= 16} {
+        break
+      }
+      insert_buffer -buffer_cell $buffer_cell -load_pins $input -location $location \
+        -buffer_name clock_tap -net_name clock_tap_net
+      incr buffers
+      foreach inst [get_cells -quiet clock_tap*] {
+        [[[sta::sta_to_db_inst $inst] findITerm Y] getNet] setSigType CLOCK
+      }
+    }
+    incr tapped
+    puts [format "Clock repair: %s tapped from %s (%.1f um) through %d buffers, %+.1f ps from the median, was %+.1f" \
+      [get_full_name $leaf] [get_full_name $nearest] $nearest_distance $buffers [expr {$new_arrival - $target}] \
+      [expr {$arrival - $target}]]
+  }
+  puts "Clock repair: $tapped late leaf buffers tapped from an earlier branch"
+}
+
 proc compare_names {a b} {
   return [string compare [get_full_name $a] [get_full_name $b]]
 }

@@ -81,6 +81,7 @@ clock_tree_synthesis \
 source flow/scripts/clock_repair_top.tcl
 set_propagated_clock [all_clocks]
 move_stray_sinks $clock_cluster_diameter
+tap_late_leaves clk_regs ss $clock_repeater_reach $clock_balance_tolerance $clock_balance_buffer
 repeat_clock_nets $clock_repeater_slew $clock_repeater_reach $clock_repeater_buffer $clock_repeater_rounds
 
 # Legalize the tree

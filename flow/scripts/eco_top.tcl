@@ -63,7 +63,7 @@ foreach inst [$block getInsts] {
 }
 repair_top_timing extracted $routed_setup_guard $routed_short_path_rounds $routed_short_path_setup_factor
 
-# Move the new hold cells beside their loads
+# Move the new hold cells to the centre of their loads
 # The hold repair puts its cells beside the driver, and reads their new nets as short. On run 19's top two HB4
 # cells at the scan_in[13] port then drove a 15 fF wire to a scan input in the spine, 140 ps at SS where the
 # repair had counted about 60, and setup missed by 91 ps after the route. Beside its loads a hold cell drives a
@@ -86,17 +86,17 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     if {[llength $loads] == 0} {
       continue
     }
-    set far 0
     set sum_x 0
     set sum_y 0
     foreach load $loads {
       lassign $load load_x load_y
-      set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
       incr sum_x $load_x
       incr sum_y $load_y
     }
-    if {[ord::dbu_to_microns $far] > $hold_cell_reach} {
-      $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    if {[ord::dbu_to_microns [expr {abs($centre_x - $x) + abs($centre_y - $y)}]] > $hold_cell_reach} {
+      $inst setLocation $centre_x $centre_y
       incr moved
     }
   }
