@@ -8,15 +8,15 @@ with its own ``apb_sel``, and share nothing else.
 
 The figures below come from the views that ``make handoff`` wrote from the
 final databases of run 13 (the top of the third pass) and run 06 (the routed
-tile under it), which are the databases of the sign-off run recorded in
-``runs/signoff.csv``. The run table and the record of each run are in Rems-TRIG
+tile under it). The run table and the record of each run are in Rems-TRIG
 runs. Outline, pin map, layers and bump grid are fixed by the floorplan and
 the sign-off configuration. Timing, drop, power and the scan chains of the top
 come from a build, so the next clean build will change them, and its run
-record gives the new values. Those of the latest clean build, in which the top
-is not yet signed off, are in run record 18 (insertion at SS: the top's clk
-637.4 ps mean, the tile pins 485.1 to 533.1 ps, the tile 147.6 ps; top drop
-1.686%, 136.5 mW).
+record gives the new values. Those of the signed-off build, whose figures
+``runs/signoff.csv`` holds, are in run record 20. At SS its top's registers
+see the clock 605.8 ps after the port on average, its port registers
+lie within 19.7 ps of that mean, and the tile's insertion delay is
+147.6 ps. The top's drop is 1.448% and its power 136.0 mW.
 
 
 Hand-off views
@@ -296,10 +296,9 @@ which you must cover at chip level or accept.
 
 * The coupling between the top's M6 wires and the tiles' M5 shapes is in
   neither level's parasitics, because each level is extracted alone and the
-  top sees a tile as its abstract. A bound on the layout of run 13 that adds
-  the top's M6 crossings to the tile's late paths gives -5.8 ps of setup at SS
-  at five register-file read endpoints inside the tile (+10.1 ps as
-  extracted).
+  top sees a tile as its abstract. A bound on the layout of run 20 that adds
+  the top's M6 crossings to the tile's late paths gives -0.2 ps of setup at SS
+  inside the tile (+20.1 ps as extracted).
 * The models are written without the 5% OCV derates. Derate the channel's
   arcs as you derate cells, and note that the setup and hold values of the
   inputs then still miss what OCV takes from the path between a pin and its
@@ -313,9 +312,8 @@ which you must cover at chip level or accept.
   been traced. The functional mode times the same scan inputs for hold.
 * ``rst_n`` and ``presetn`` have setup values only, from a bound of one period
   of their own clock, and no hold check.
-* Paths inside the block are not in the models. Run 13 left one of them open,
-  a shift path inside the LMS that misses hold by 16.7 ps at FF, which stands
-  on the sign-off's pending list, so the block is not signed off.
+* Paths inside the block are not in the models. The sign-off of run 20 timed
+  them flat at the top with the tiles' views, and none misses.
 * The models hold no power and no TT corner. Use the power figure above.
 
 

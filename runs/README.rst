@@ -239,8 +239,29 @@ and the fix.
      - 0
      - 3,214 um2 (cells)
      - 18_clean_build_sixth_pass
+   * - make signoff, run 18's clone pulled to 76c6f78: top tree without obstruction awareness, stray register moved, repeaters
+     - both
+     - GDS at both levels; tile PASS, top FAIL (setup, port skew, record); clock slew fixed
+     - -16.5 ps (1)
+     - -16.5 ps
+     - +7.1 ps
+     - 0
+     - 0
+     - 3,130 um2 (cells)
+     - 19_top_clock_tree_repairs
+   * - make signoff at 2c4cce2 (run 19's clone pulled forward): late leaves tapped, hold cells beside their loads
+     - both
+     - GDS at both levels; tile PASS (release PASS), top PASS
+     - +15.3 ps
+     - 0
+     - +9.9 ps
+     - 0
+     - 0
+     - 3,136 um2 (cells)
+     - 20_clean_build_eighth_pass
 
-The pictures are ``rems_trig_final.png`` (the routed top of run 18),
+The pictures are ``rems_trig_final.png`` (the routed top of run 20, drawn
+from its DEF by ``flow/scripts/picture.py`` with the tile's abstract),
 ``rems_tile_final.png`` (the routed tile),
 ``rems_trig_cts.png`` (the top after its clock tree),
 ``rems_tile_global_route.png`` (the tile after global route) and

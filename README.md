@@ -11,18 +11,21 @@ twelve identical tiles (`rems_tile`, two symbol positions each) and a top
 
 ![Routed top: two rows of six tiles, the spine between them, the west and east zones](runs/rems_trig_final.png)
 
-The tile is signed off. `make signoff` on a clean checkout of commit 6114fb9
-(run 18) gave `SIGNOFF PASS rems_tile`, with setup +20.1 ps at SS and hold
-+13.3 ps at FF, and `signoff run signoff/rems_tile.toml --release` on the same
-databases passed the release bars. The top is **not signed off**: the same
-run gave `SIGNOFF FAIL rems_trig` on one item, a clock pin that reaches
-159.3 ps of slew at TT against 60 ps, and every other check of the top passed,
-with setup +15.0 ps at SS, hold +6.9 ps at FF, no router violation and DRC and
-LVS clean. Flat timing of both netlists, the coupling bound and the design
-figures passed on that build. Two clean builds of one commit give identical
-stage databases, and the tile's stages came out identical on a second machine
-(runs 15 and 17). What stays open is listed under Open items and in
-`signoff/pending`. Release 1.0 waits for the top.
+Both levels are signed off. `make signoff` at commit 2c4cce2 (run 20, in a clone
+whose stages rerun by the content of their inputs, so that its databases are
+those of a clean build) gave `SIGNOFF PASS rems_tile` and `SIGNOFF PASS
+rems_trig`. The tile has setup +20.1 ps at SS and hold +13.3 ps at FF, the top
+setup +15.3 ps and hold +9.9 ps, with no router violation and DRC and LVS clean
+at both levels. The top's port registers lie within 19.7 ps of the mean clock
+arrival, against 45.2 ps, and its slowest clock pin has 29.4 ps of slew at TT,
+against 60 ps. `signoff run --release` passed on the tile's databases of that
+build. Beside the sign-off, on the same build, flat timing of both netlists
+passed (setup +6.1 ps at SS, hold +9.9 ps at FF), as did the design figures and
+the top's scan shift through all sixteen chains, while the bound on the coupling
+over the tiles missed by 0.2 ps (see Open items). Two clean builds of one commit
+give identical stage databases, and the tile's stages came out identical on a
+second machine (runs 15 and 17). What stays open of the closure plan is listed
+under Open items, and `signoff/pending` holds no row.
 
 RTL freeze is declared at commit 016d6dd. The tile's RTL is unchanged since
 commit 69649d7 (commit 820cc10 rewrites one line of the tap recoder without
@@ -33,21 +36,22 @@ a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +20.1 ps, top +15.0 ps at sign-off | run 18, commit 6114fb9 |
-| Hold at SS and FF | 8 ps uncertainty | tile +13.3 ps, top +6.9 ps at sign-off | run 18 |
-| Port skew | port registers within 5% of the period (45.2 ps) of the mean | tile 8.3 ps, top 45.0 ps | run 18 |
-| Throughput | 24 symbols per cycle, no stall | 24.0 (`workload` run) | run 18 (bench in sign-off) |
+| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +20.1 ps, top +15.3 ps at sign-off | run 20, commit 2c4cce2 |
+| Hold at SS and FF | 8 ps uncertainty | tile +13.3 ps, top +9.9 ps at sign-off | run 20 |
+| Port skew | port registers within 5% of the period (45.2 ps) of the mean | tile 8.3 ps, top 19.7 ps | run 20 |
+| Throughput | 24 symbols per cycle, no stall | 24.0 (`workload` run) | run 20 (bench in sign-off) |
 | Pass-through bus | exactly two cycles, data unchanged | checked in every cycle of every run | bench |
-| SLVT share | at most 32% of cells | tile 1.3%, top 0.3% (75 of 22,947; whole design 1.2%) | run 18 |
-| Tile utilization | 52% | 53.9% routed | run 18 |
-| Tile die | at most 4,830 um2, about 1:1.5 | 56.43 x 83.70 um (4,723 um2), 1:1.48 | run 18 |
-| Top die | at most 84,700 um2, about 2.5:1 | 463.70 x 180.36 um (83,633 um2), 2.57:1 | run 18 |
+| SLVT share | at most 32% of cells | tile 1.3%, top 5 cells of 22,232 (0.0%) | run 20 |
+| Tile utilization | 52% | 53.9% routed | run 20 |
+| Tile die | at most 4,830 um2, about 1:1.5 | 56.43 x 83.70 um (4,723 um2), 1:1.48 | run 20 |
+| Top die | at most 84,700 um2, about 2.5:1 | 463.70 x 180.36 um (83,633 um2), 2.57:1 | run 20 |
 | Channels and spine | at most 12 um | channels 10.03 um, spine 11.88 um | run 07 (floorplan unchanged) |
-| Routing | no overflow, no violation | both levels 0 overflow and 0 router violations; DRC and LVS pass at both levels | run 18 |
-| Static drop | 3% (1% tile, 2% top) | tile 0.142%, top 1.686% | run 18 |
-| Power | reported | tile 9.31 mW, top 136.5 mW with every tile | run 18 |
-| Tile size | 25,000 cells planned | 18,785 cells routed; the plan is corrected, nothing added | runs 01, 18 |
-| Top size | 17,000 cells planned | 22,947 cells routed | run 18 |
+| Clock slew | 60 ps at TT | tile 16.6 ps, top 29.4 ps | run 20 |
+| Routing | no overflow, no violation | both levels 0 overflow and 0 router violations; DRC and LVS pass at both levels | run 20 |
+| Static drop | 3% (1% tile, 2% top) | tile 0.142%, top 1.448% | run 20 |
+| Power | reported | tile 9.31 mW, top 136.0 mW with every tile | run 20 |
+| Tile size | 25,000 cells planned | 18,785 cells routed; the plan is corrected, nothing added | runs 01, 20 |
+| Top size | 17,000 cells planned | 22,232 cells routed | run 20 |
 | Mutants, coverage | 26 of 30 and 14 of 20 caught; 90% lines and branches | 30 of 30 and 20 of 20; 99.3% lines, 99.0% branches | doc/verification.rst |
 
 ## Tools
@@ -88,36 +92,30 @@ folder and is never committed.
 
 ## Open items
 
-- The top's clock slew, the one item in `signoff/pending`: the register
-  `u_pass_through/west_stage[8]` hangs on a level-4 net of the top's clock
-  tree, which the tree builder's long-wire repair drives with one buffer
-  (BUFx16f) across 50 um to eight leaf buffers, and its clock pin reaches
-  159.3 ps at TT against 60 ps (run 18). The later stages leave clock nets
-  alone, so the fix belongs to the tree itself.
-- The top's port skew passes with 0.1 ps to spare (45.0 ps against 45.2 ps
-  at SS, run 18).
+No sign-off item is open. These parts of the closure plan were not done or
+not fully shown:
 
-Beyond the sign-off, these parts of the closure plan were not done or not
-fully shown:
-
-- The top's clock is a tree built by the stock tree builder and balanced by a
-  script that delays early register groups, not a designed trunk with
-  matched taps. After the routed balance its leaves spread from -69.1 to
-  +54.9 ps around the mean at SS, and the port registers meet the 45.2 ps
-  port skew at 45.0 ps (run 18).
+- The top's clock is a tree from the stock tree builder, mended by a script
+  (a register moved off a branch net, three late leaves tapped from an earlier
+  branch, repeaters on slow branches) and balanced by delaying early groups.
+  It is not a designed trunk with matched taps. The port registers lie within
+  -19.4 to +20.2 ps of the mean at SS on the final database (own extraction,
+  run 20), and the sign-off gives 19.7 ps against 45.2 ps.
 - The top's ECO is not incremental. It routes every signal net afresh after
-  its repair, so the hold margin of the routed repair (30 ps) covers the
-  change that the route makes to the clock (14 to 25 ps in runs 13 and 16).
-  The cause of the 205,000 router violations of the earlier incremental
-  attempt was not found.
+  its repair. An incremental route on run 18's routed top ran without the
+  205,000 violations of the earlier attempt, but rerouted 73 untouched clock
+  nets and took as long as a fresh route (run record 19).
 - The coupling between the top's M6 and the tile's M5 is bounded, not
-  extracted: with every crossing added to the tile's late paths, setup inside
-  the tile keeps +0.4 ps at SS (run 18), far under the +10 ps that closure
-  aimed at.
-- Flat timing gives setup +14.3 ps across a tile edge where the top's
-  sign-off, on the tile's views, gives +15.0 ps for the whole top, so this
-  build does not show that a view is never kinder than the flat netlist at
-  every pin.
+  extracted, and the bound misses. With every crossing added to the tile's
+  late paths at a Miller factor of 2 (829.7 fF on 1,467 tile nets, the worst
+  copy of each), setup inside the tile goes from +20.1 to -0.2 ps at SS, so
+  the coupling-bound step of `make signoff` fails (run 20). Each level as
+  extracted keeps its margin. The fix belongs to the tile's margin on its
+  worst internal paths or to the top's M6 over them, and was not made.
+- A tile's view is kinder than the flat netlist at some pins. Flat timing
+  gives setup +6.1 ps at SS from `scan_in[2]` into tile 2's register file,
+  where the top's sign-off on the tiles' views gives no path under +15.3 ps
+  (run 20). Both pass, but the cause of the difference was not traced.
 
 ## Documents
 
