@@ -94,8 +94,9 @@ Before the top's sign-off run started, ``signoff run signoff/rems_trig.toml
 the same databases wrote the top's figures into ``runs/signoff.csv`` (cell
 area 3,136.1 um2 against run 18's 3,213.8 um2, 2.4% less), so that the
 sign-off's record check compares this build with itself. ``signoff run
-signoff/rems_tile.toml --release`` on the tile's databases gave ``SIGNOFF PASS
-rems_tile``.
+NAME.toml --release`` on the same databases gave ``SIGNOFF PASS rems_tile``
+(27 passed) and ``SIGNOFF PASS rems_trig`` (29 passed), which makes this build
+release 1.0.
 
 ==========================  ====================  ====================
 Figure                      Tile                  Top

@@ -251,7 +251,7 @@ and the fix.
      - 19_top_clock_tree_repairs
    * - make signoff at 2c4cce2 (run 19's clone pulled forward): late leaves tapped, hold cells beside their loads
      - both
-     - GDS at both levels; tile PASS (release PASS), top PASS
+     - GDS at both levels; tile PASS, top PASS; --release PASS at both levels (release 1.0)
      - +15.3 ps
      - 0
      - +9.9 ps

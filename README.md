@@ -18,14 +18,23 @@ rems_trig`. The tile has setup +20.1 ps at SS and hold +13.3 ps at FF, the top
 setup +15.3 ps and hold +9.9 ps, with no router violation and DRC and LVS clean
 at both levels. The top's port registers lie within 19.7 ps of the mean clock
 arrival, against 45.2 ps, and its slowest clock pin has 29.4 ps of slew at TT,
-against 60 ps. `signoff run --release` passed on the tile's databases of that
-build. Beside the sign-off, on the same build, flat timing of both netlists
+against 60 ps. `signoff run --release` passed at both levels on the databases of
+that build. Beside the sign-off, on the same build, flat timing of both netlists
 passed (setup +6.1 ps at SS, hold +9.9 ps at FF), as did the design figures and
 the top's scan shift through all sixteen chains, while the bound on the coupling
 over the tiles missed by 0.2 ps (see Open items). Two clean builds of one commit
 give identical stage databases, and the tile's stages came out identical on a
 second machine (runs 15 and 17). What stays open of the closure plan is listed
 under Open items, and `signoff/pending` holds no row.
+
+## Release 1.0
+
+Release 1.0 is the design and flow of commit 2c4cce2, built and signed off in
+run 20, with the documents of the commit tagged `v1.0`. On that build's
+databases `signoff run signoff/rems_tile.toml --release` gave `SIGNOFF PASS
+rems_tile` and `signoff run signoff/rems_trig.toml --release` gave `SIGNOFF PASS
+rems_trig`. The coupling bound and the other items under Open items stand
+against it.
 
 RTL freeze is declared at commit 016d6dd. The tile's RTL is unchanged since
 commit 69649d7 (commit 820cc10 rewrites one line of the tap recoder without
