@@ -6,17 +6,13 @@ top ``rems_trig``, one for each channel, and each copy holds twelve placed copie
 of the tile ``rems_tile``. The copies may share ``pclk`` and the APB bus, each
 with its own ``apb_sel``, and share nothing else.
 
-The figures below come from the views that ``make handoff`` wrote from the
-final databases of run 13 (the top of the third pass) and run 06 (the routed
-tile under it). The run table and the record of each run are in Rems-TRIG
-runs. Outline, pin map, layers and bump grid are fixed by the floorplan and
-the sign-off configuration. Timing, drop, power and the scan chains of the top
-come from a build, so the next clean build will change them, and its run
-record gives the new values. Those of the signed-off build, whose figures
-``runs/signoff.csv`` holds, are in run record 20. At SS its top's registers
-see the clock 605.8 ps after the port on average, its port registers
-lie within 19.7 ps of that mean, and the tile's insertion delay is
-147.6 ps. The top's drop is 1.448% and its power 136.0 mW.
+The figures below come from the build of release 1.0 (run 20), whose figures
+``runs/signoff.csv`` holds, except the Liberty arcs of the sample inputs and
+the decoded outputs, which were read on the models of run 13. The run table
+and the record of each run are in Rems-TRIG runs. Outline, pin map, layers and
+bump grid are fixed by the floorplan and the sign-off configuration. Timing,
+drop, power and the scan chains of the top come from a build, so the next
+clean build will change them, and its run record gives the new values.
 
 
 Hand-off views
@@ -160,8 +156,8 @@ these points. The chip's own drop down to the M9 straps is outside this 3%.
 ==========  ====================  ====================  ======================
 Level       VDD drop              VSS drop              Run
 ==========  ====================  ====================  ======================
-Tile        0.17%                 0.22%                 run 06, 9.27 mW
-Top         1.399%                1.662%                run 13, 135.3 mW with
+Tile        0.109%                0.142%                run 20, 9.31 mW
+Top         1.448%                1.442%                run 20, 136.0 mW with
                                                         every tile's current
 ==========  ====================  ====================  ======================
 
@@ -185,17 +181,18 @@ each Liberty model as the clock tree path of the clock pin.
 ==========  ======================  ======================  =================
 Clock       Insertion at SS         Insertion at FF         Source
 ==========  ======================  ======================  =================
-``clk``     568.5 to 707.5 ps,      367.6 to 466.3 ps,      ``rems_trig``
-            mean 637.2 ps           mean 414.4 ps           models, run 13
-``pclk``    46.2 to 56.6 ps         29.2 to 37.2 ps         ``rems_trig``
-                                                            models, run 13
-``clk`` in  111.3 to 142.9 ps       71.3 to 95.1 ps         ``rems_tile``
-a tile                                                      models, run 06
+``clk``     459.4 to 662.1 ps,      304.0 to 410.1 ps,      design figures,
+            mean 605.1 ps           mean 387.8 ps           run 20
+``pclk``    60.9 to 63.3 ps,        36.3 to 38.7 ps,        design figures,
+            mean 62.2 ps            mean 37.5 ps            run 20
+``clk`` in  140.5 to 155.5 ps,      82.2 to 96.6 ps,        design figures,
+a tile      mean 147.6 ps           mean 88.3 ps            run 20
 ==========  ======================  ======================  =================
 
-The means are those of run record 13. Every register that
-takes or drives a port of the top is clocked within 44.5 ps of the mean at SS
-in run 13, against the 45.2 ps (5% of the period) that the sign-off allows.
+The top's ``clk`` range covers its registers and the tiles' clock pins, which
+are reached a tile's insertion delay earlier. Every register that takes or
+drives a port of the top is clocked within 19.7 ps of the mean at SS in run 20,
+against the 45.2 ps (5% of the period) that the sign-off allows.
 Balance your tree to each copy's ``clk`` pin with this insertion, so that the
 interpolator's launching registers and the copy's port registers are clocked
 together.
@@ -213,21 +210,22 @@ top's registers at every corner, not from the edge at the ``clk`` pin. The
 Rems-TRIG specification, section Timing budgets, defines this reference.
 
 Each SDC file names the reference register of every port delay. In the
-databases of run 13 these are:
+databases of run 20 these are:
 
 ========  =======  ===================================================
 Mode      Clock    Reference register
 ========  =======  ===================================================
-func      clk      ``u_pass_through/west_stage[357]``
-shift     clk      ``u_pattern_trigger/previous[25]``
-both      pclk     ``u_apb_bridge/apb_rdata[26]``
+func      clk      ``u_pattern_trigger/earlier_valid``
+shift     clk      ``u_pass_through/pass_out[364]``
+both      pclk     ``u_apb_bridge/held_address[6]``
 ========  =======  ===================================================
 
 The Liberty models count every arc from the clock pin, so they include the
 insertion delay. The setup values of the sample inputs are therefore negative
-and their hold values long (at SS, setup -406.9 to -467.2 ps and hold 459.8 to
-513.3 ps on ``smp_data``), and the clock-to-output of ``sym_data`` reaches
-904.7 ps at SS at the lightest load. With the tree balanced as above, these arcs meet the budgets.
+and their hold values long (at SS on the models of run 13, setup -406.9 to
+-467.2 ps and hold 459.8 to 513.3 ps on ``smp_data``), and the clock-to-output
+of ``sym_data`` reaches 904.7 ps at SS at the lightest load. These arcs were
+not read again on run 20's models. With the tree balanced as above, these arcs meet the budgets.
 
 
 Resets
@@ -268,22 +266,22 @@ Scan
 
 ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are on the south edge.
 Both clocks shift at 10 ns. Keep ``scan_en`` low in functional mode, because it
-also opens every clock gate. The lengths below were traced through the
-hand-off netlists of run 13, and the scan shift simulation passed on them
-through all sixteen chains.
+also opens every clock gate. The lengths below were traced through the final
+netlists of run 20, and the scan shift simulation passed on them through all
+sixteen chains.
 
 ========  ========  ============  ==========  ================================
 Chain     Clock     Flip-flops    Inverting   Content
 ========  ========  ============  ==========  ================================
 0 to 11   ``clk``   1,133 each    yes         Tile j for chain j
-12        ``clk``   986           no          The top's own clk flip-flops
-13        ``clk``   205           yes         The top's own clk flip-flops
-14        ``clk``   848           no          The top's own clk flip-flops
+12        ``clk``   994           no          The top's own clk flip-flops
+13        ``clk``   210           no          The top's own clk flip-flops
+14        ``clk``   849           yes         The top's own clk flip-flops
 15        ``pclk``  88            no          The pclk side of the APB bridge
 ========  ========  ============  ==========  ================================
 
 An inverting chain gives out the complement of what was shifted in. The chains
-hold all 15,723 flip-flops of a copy. The tile chains follow from the RTL,
+hold all 15,737 flip-flops of a copy. The tile chains follow from the RTL,
 while the split of the top's flip-flops over chains 12 to 14 follows the
 placement and will change with the next build.
 
