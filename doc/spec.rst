@@ -544,7 +544,10 @@ than the repair saw. On the third pass's top one shift path lost 24.7 ps in
 this way. The routed repair keeps 25 ps of setup slack. It places one
 round of delay cells, each only where the path's setup slack exceeds 4.5 times
 the cell's delay at FF plus those 25 ps, because a new cell's net has no
-extracted parasitics until the route and reads as short.
+extracted parasitics until the route and reads as short. For the same reason
+each new hold cell of the routed repair moves to the centre of its loads
+before the route, so that it drives a short net and the original driver keeps
+its wire.
 
 Cells are LVT, and SLVT is used only where timing needs it (the FFE sum stage
 first). The top takes SLVT only in a swap on its routed database, where the
