@@ -38,15 +38,15 @@ Fix
 
 Judged after the tree, on run 18's placement (placement estimates, SS):
 
-=====================================  ============  ============  ============
-Tree                                   Latest port   Slowest       Setup / hold
-                                       register      clock net     after repair
-=====================================  ============  ============  ============
-Run 18 (obstruction aware)             +48.3 ps      206 ps        +43.0 / +8.1
-Aware, stray register moved, repeaters +47.9 ps      under 60 ps   +76.1 / +6.1
-Not aware, stray moved, repeaters      +25.8 ps      under 60 ps   +52.9 / +7.8
-Not aware, stray moved, no repeaters   +23.9 ps      136 ps        +49.8 / +7.6
-=====================================  ============  ============  ============
+=======================================  ============  ============  ============
+Tree                                     Latest port   Slowest       Setup / hold
+                                         register      clock net     after repair
+=======================================  ============  ============  ============
+Run 18 (obstruction aware)               +48.3 ps      206 ps        +43.0 / +8.1
+Aware, stray register moved, repeaters   +47.9 ps      under 60 ps   +76.1 / +6.1
+Not aware, stray moved, repeaters        +25.8 ps      under 60 ps   +52.9 / +7.8
+Not aware, stray moved, no repeaters     +23.9 ps      136 ps        +49.8 / +7.6
+=======================================  ============  ============  ============
 
 The third row was committed (76c6f78).
 

@@ -1,5 +1,5 @@
 Eighth pass: tapped leaves at the spine's centre, hold cells beside their loads
-==============================================================================
+===============================================================================
 
 The top was built by ``make signoff THREADS=8 ROUTE_THREADS=8`` in a copy of
 run 19's clone, pulled forward to commit 93cb5d4 before the run and to
