@@ -135,4 +135,15 @@ commands and inputs as its steps and their outputs in a folder of their own:
 - Scan shift of the top through all 16 chains (``make scan-shift-top`` with
   ``SCAN_SHIFT_SECONDS=3600``): PASS.
 
-Inside ``make signoff`` the hand-off views and the tile's scan shift passed.
+The same steps inside ``make signoff`` gave the same verdicts.
+
+``make signoff`` ran every step to the end::
+
+   signoff: coupling_bound       FAIL
+   signoff: FAIL, 1 of 22 steps failed, logs in build/signoff/steps
+
+Every other step passed: both sign-off runs, the hand-off views and their
+fault case, the scan shift of both levels, the four-state simulation, flat
+timing, the design figures, both floorplan checks, every fault case and the
+strobe report (worst setup +176.3 ps at SS and hold +37.5 ps at FF, out of the
+LMS's copy of ``CTRL.step``).

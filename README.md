@@ -22,7 +22,8 @@ against 60 ps. `signoff run --release` passed at both levels on the databases of
 that build. Beside the sign-off, on the same build, flat timing of both netlists
 passed (setup +6.1 ps at SS, hold +9.9 ps at FF), as did the design figures and
 the top's scan shift through all sixteen chains, while the bound on the coupling
-over the tiles missed by 0.2 ps (see Open items). Two clean builds of one commit
+over the tiles missed by 0.2 ps (see Open items), which is the one of `make
+signoff`'s 22 steps that failed. Two clean builds of one commit
 give identical stage databases, and the tile's stages came out identical on a
 second machine (runs 15 and 17). What stays open of the closure plan is listed
 under Open items, and `signoff/pending` holds no row.
