@@ -727,11 +727,21 @@ register, and needs far less, because every tile input and output is registered
 next to its pin. Scan ports of the tile get half the period. Paths between two
 tiles and between the top and a tile are also timed flat across the hierarchy.
 
-The tile's Liberty views are written one corner a session. Each input's setup
-and hold values are raised by what the 5% OCV takes from the path between the
-pin and its register, because the model is written without derates and the top
-derates a macro's delays but not its check values. The raise is 10 to 17 ps
-for setup at SS and 6 to 10 ps for hold at FF on the third pass's tile.
+The tile's Liberty views are written one corner a session, and none may be
+kinder than flat timing for the check that binds at its corner. Each input's
+setup and hold check is a table over the slew at the tile's clock pin (0 to
+80 ps) and at the input (0 to 320 ps), since the top drives the tile's inputs
+with 10 to 185 ps and its clock pin with about 20 ps. Each check holds what
+the 5% OCV takes from the path between the pin and its register, because the
+top derates a macro's delays but not its check values. Each clock-to-output
+delay is a table over the clock pin's slew and the load, without derates,
+which the top applies. One table serves the top's late and early paths, so the
+SS view takes the late paths inside the tile, where setup binds, and the TT
+and FF views the early paths, where hold binds. The other check of each corner
+reads the tile through arcs of the other kind, which are kinder by the spread
+between the tile's late and early paths to an output (about 15 ps at SS);
+flat timing covers it at SS and FF. The output transitions and the clock
+insertion arcs stay as written at a clock slew of 0.
 The longest top paths run about 400 um, at about 200 ps, against the 542 ps of
 the budget.
 

@@ -111,7 +111,7 @@ if ".gds" in present:
 
 
 # Read the clock-to-output and clock insertion tables of a Liberty model
-# {(pin, timing type, table): [values]} for rising_edge arcs and the clock tree paths.
+# {(pin, timing type, table): [values]} for rising_edge arcs and the clock tree paths, the rows of a table in a row.
 def liberty_arcs(name):
     arcs = {}
     pin = timing_type = None
@@ -123,9 +123,11 @@ def liberty_arcs(name):
             timing_type = found.group(1)
         elif found := re.match(r"\s*(cell_rise|cell_fall)\(", line):
             table = found.group(1)
-        elif (found := re.match(r'\s*values\("([^"]+)"\)', line)) and table:
+        elif (found := re.match(r'\s*values\(((?:\s*"[^"]+",?)+)\);', line)) and table:
+            # One row, or one row for each clock slew
             if timing_type in ("rising_edge", "max_clock_tree_path", "min_clock_tree_path"):
-                arcs[(pin, timing_type, table)] = [float(value) for value in found.group(1).split(",")]
+                rows = re.findall(r'"([^"]+)"', found.group(1))
+                arcs[(pin, timing_type, table)] = [float(value) for row in rows for value in row.split(",")]
             table = None
     return arcs
 

@@ -18,17 +18,61 @@ if {[llength $corners] != 1} {
 set ::clock_tree_built 1
 read_stage final $build_dir/views/${level}_func.sdc extracted
 
+# What the model holds
+# write_timing_model gives each input check as one number, taken at the session's port slews, and each
+# clock-to-output arc at the clock port's slew, from the late path with the derates. The views' SDC has no driving
+# cell, so every slew was 0 there, while the top drives the tile's inputs with 10 to 185 ps and its clock pin with
+# about 20 ps (run 20). A data slew of 50 ps adds up to 15 ps to a setup check at SS, and a clock slew of 20 ps adds
+# 5 ps to a hold check and to each clock-to-output delay; the late derated arc was 26 ps later than flat timing's
+# early path out of tile 6 at SS. The scalar model was kinder than flat timing for setup into the tiles (scan_in
+# into tile 2: +16.6 ps on the view, +6.1 ps flat) and for hold out of them. So each check is written as a table
+# over the clock and the data slew, and each clock-to-output delay as a table over the clock slew and the load,
+# measured here without derates, since the top derates a macro's arcs. One table serves both the top's late and
+# early paths, so the delays come from the late paths at SS, where setup binds, and from the early paths at TT
+# and FF, where hold binds. The grids reach beyond the slews that the top gives. The output transitions and the
+# clock-tree-path arcs stay as write_timing_model gives them at a clock slew of 0.
+#
+# The top's own view, which only the hand-off writes, keeps one number a check at slews of 0 and the arcs as
+# written: measured this way, its 700 inputs and 665 arcs would add about 25 minutes a corner.
+if {$level eq "rems_tile"} {
+  set clock_slews {0 20 40 80}
+  set data_slews {0 25 50 100 200 320}
+  set arc_paths [dict get {ss max tt min ff min} [lindex $corners 0]]
+} else {
+  set clock_slews {0}
+  set data_slews {0}
+  set arc_paths written
+}
+set tables [expr {[llength $clock_slews] > 1}]
+set clock_names {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_names [get_full_name $source]
+  }
+}
+if {$tables && [llength $clock_names] != 1} {
+  error "a model with slew tables needs exactly one clock port, not: $clock_names"
+}
+set clock_ports [get_ports $clock_names]
+set data_ports {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni $clock_names} {
+    lappend data_ports $port
+  }
+}
+
 # Write the model
 set corner [lindex $corners 0]
 set library $build_dir/views/${level}_$corner.lib
 puts "Writing $library"
 write_timing_model -library_name ${level}_$corner $library
 
-# Measure what the derates add to each input check
+# Measure each input check over the slews, with the derates
 # write_timing_model sets the OCV derates aside, and the top derates a macro's delays but not its check values, so
-# an input's setup and hold checks came out 7 to 17 ps kinder than flat timing. Each check is raised by the slack
-# that the derates take from the path between the pin and its register. Each input counts from the source of
-# its own clock here, since the budget's reference register would move with the derates.
+# an input's setup and hold checks came out 7 to 17 ps kinder than flat timing. Each check at a pair of slews is
+# the written check plus the slack that the derates and the slews take from the path between the pin and its
+# register. Each input counts from the source of its own clock here, since the budget's reference register would
+# move with the derates.
 set inputs {}
 foreach port [all_inputs] {
   set path [lindex [find_timing_paths -from $port] 0]
@@ -55,61 +99,188 @@ proc input_slacks {inputs} {
   }
   return $slacks
 }
-set derated [input_slacks $inputs]
+set derated [dict create]
+foreach clock_slew $clock_slews {
+  foreach data_slew $data_slews {
+    set_input_transition $clock_slew $clock_ports
+    set_input_transition $data_slew $data_ports
+    dict set derated $clock_slew,$data_slew [input_slacks $inputs]
+  }
+}
+set_input_transition 0 $clock_ports
+set_input_transition 0 $data_ports
 unset_timing_derate
 set plain [input_slacks $inputs]
 
-# Raise the checks in the written model
-# A check in the model with no measured path stops the stage.
+# Read the written model
 set source [open $library]
 set lines [split [read $source] "\n"]
 close $source
+proc numbers_of {line} {
+  if {![regexp {^\s*(?:values|index_1)\("([^"]*)"\);?\s*$} $line -> numbers]} {
+    error "unread table line: $line"
+  }
+  return [lmap value [split $numbers ,] {string trim $value}]
+}
+set template [lsearch -regexp $lines {lu_table_template\(template_1\)}]
+if {$template < 0 || ![string match *total_output_net_capacitance* [lindex $lines [expr {$template + 1}]]]} {
+  error "no template_1 over the load in $library"
+}
+set loads [numbers_of [lindex $lines [expr {$template + 2}]]]
+
+# Measure each clock-to-output delay over the clock slew and the load, without derates
+# Each delay is the arrival at the output from the clock's edge at the clock port. OpenSTA keeps a net's reduced
+# parasitics when the load on its port changes (the delay at 1.44 fF came out as at the SDC's 5 fF), so the SPEF is
+# read again after each change of load.
+set arcs [dict create]
+foreach load [expr {$arc_paths eq "written" ? {} : $loads}] {
+  foreach port [all_outputs] {
+    set_load $load $port
+  }
+  read_spef -corner $corner $build_dir/final.spef
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    foreach port [all_outputs] {
+      foreach edge {rise fall} {
+        set path [lindex [find_timing_paths -path_delay $arc_paths -${edge}_to $port] 0]
+        if {$path eq ""} {
+          error "no $arc_paths path to [get_name $port] at a clock slew of $clock_slew ps"
+        }
+        set arrival [get_property [lindex [get_property $path points] end] arrival]
+        dict lappend arcs [get_name $port],$edge,$clock_slew $arrival
+      }
+    }
+  }
+}
+set_input_transition 0 $clock_ports
+
+# Write the tables
+proc row {numbers} {
+  return "\"[join [lmap value $numbers {format %.5f $value}] {, }]\""
+}
 set patched {}
-set check ""
-set raised 0
+set pin ""
+set related ""
+set type ""
+set checks 0
+set delays 0
+set least_arc 1e9
+set most_arc -1e9
 set least_setup 1e9
 set most_setup -1e9
 set least_hold 1e9
 set most_hold -1e9
-foreach line $lines {
-  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
-    set check ""
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  if {$tables && [regexp {^(\s*)lu_table_template\(template_1\) \{} $line -> indent]} {
+    # A template over the clock slew and the load for the clock-to-output delays, and one over the clock and the data
+    # slew for the checks, ahead of template_1 for the output transitions
+    lappend patched "${indent}lu_table_template(clock_load) \{" \
+      "${indent}  variable_1 : input_net_transition;" \
+      "${indent}  variable_2 : total_output_net_capacitance;" \
+      "${indent}  index_1([row $clock_slews]);" \
+      "${indent}  index_2([row $loads]);" \
+      "${indent}\}" \
+      "${indent}lu_table_template(clock_data) \{" \
+      "${indent}  variable_1 : related_pin_transition;" \
+      "${indent}  variable_2 : constrained_pin_transition;" \
+      "${indent}  index_1([row $clock_slews]);" \
+      "${indent}  index_2([row $data_slews]);" \
+      "${indent}\}" \
+      $line
+  } elseif {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+    set type ""
+    set related ""
+    lappend patched $line
+  } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
+    lappend patched $line
   } elseif {[regexp {timing_type : (\w+)} $line -> type]} {
+    lappend patched $line
+  } elseif {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{} $line -> indent edge]} {
+    # An input check
     set check [string map {_rising ""} $type]
-    if {$check ni {setup hold}} {
-      set check ""
+    if {$check ni {setup hold} || $related ni $clock_names} {
+      error "unknown check $type of $pin to $related in $library"
     }
-  } elseif {[regexp {(rise|fall)_constraint} $line -> edge]} {
-  } elseif {$check ne "" && [string match *values* $line]} {
-    if {![regexp {^(\s*values\(")([^"]*)("\);?\s*)$} $line -> head numbers tail]} {
-      error "unread values of $pin's $check check in $library: $line"
+    set values_line [lindex $lines [expr {$index + 1}]]
+    set written [numbers_of $values_line]
+    if {[llength $written] != 1} {
+      error "$pin's $edge $check check in $library is not one number"
     }
     set key $pin,$check,$edge
-    if {![dict exists $derated $key] || ![dict exists $plain $key]} {
+    if {![dict exists $plain $key]} {
       error "no path from $pin for the $edge $check check in $library"
     }
-    set delta [expr {[dict get $plain $key] - [dict get $derated $key]}]
+    set delta [expr {[dict get $plain $key] - [dict get $derated 0,0 $key]}]
     if {$delta < -0.01} {
       error "the derates gave $pin's $edge $check check $delta ps of slack"
     }
-    set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] + $delta}]}] ", "]
-    set line "$head$numbers$tail"
-    incr raised
-    if {$check eq "setup"} {
-      set least_setup [expr {min($least_setup, $delta)}]
-      set most_setup [expr {max($most_setup, $delta)}]
-    } else {
-      set least_hold [expr {min($least_hold, $delta)}]
-      set most_hold [expr {max($most_hold, $delta)}]
+    set rows {}
+    foreach clock_slew $clock_slews {
+      set values {}
+      foreach data_slew $data_slews {
+        set value [expr {$written + [dict get $plain $key] - [dict get $derated $clock_slew,$data_slew $key]}]
+        lappend values $value
+        set change [expr {$value - $written}]
+        if {$check eq "setup"} {
+          set least_setup [expr {min($least_setup, $change)}]
+          set most_setup [expr {max($most_setup, $change)}]
+        } else {
+          set least_hold [expr {min($least_hold, $change)}]
+          set most_hold [expr {max($most_hold, $change)}]
+        }
+      }
+      lappend rows [row $values]
     }
+    if {$tables} {
+      lappend patched "${indent}${edge}_constraint(clock_data) \{" \
+        "${indent}  index_1([row $clock_slews]);" \
+        "${indent}  index_2([row $data_slews]);" \
+        "${indent}  values([join $rows {, }]);"
+    } else {
+      lappend patched $line "${indent}  values([join $rows {, }]);"
+    }
+    incr index
+    incr checks
+  } elseif {$tables && [regexp {^(\s*)cell_(rise|fall)\(template_1\) \{} $line -> indent edge]} {
+    # A clock-to-output delay
+    if {$type ne "rising_edge" || $related ni $clock_names} {
+      error "unknown arc $type of $pin to $related in $library"
+    }
+    if {[numbers_of [lindex $lines [expr {$index + 1}]]] ne $loads} {
+      error "$pin's cell_$edge table in $library is not over the loads of template_1"
+    }
+    set written [numbers_of [lindex $lines [expr {$index + 2}]]]
+    set rows {}
+    foreach clock_slew $clock_slews {
+      set measured [dict get $arcs $pin,$edge,$clock_slew]
+      if {$clock_slew == 0} {
+        foreach value $measured before $written {
+          set least_arc [expr {min($least_arc, $value - $before)}]
+          set most_arc [expr {max($most_arc, $value - $before)}]
+        }
+      }
+      lappend rows [row $measured]
+    }
+    lappend patched "${indent}cell_${edge}(clock_load) \{" \
+      "${indent}  index_1([row $clock_slews]);" \
+      "${indent}  index_2([row $loads]);" \
+      "${indent}  values([join $rows {, }]);"
+    incr index 2
+    incr delays
+  } else {
+    lappend patched $line
   }
-  lappend patched $line
 }
-if {$raised == 0} {
-  error "no input check found in $library"
+if {$checks == 0 || ($tables && $delays == 0)} {
+  error "no input check or no clock-to-output arc found in $library"
 }
 set out [open $library w]
 puts -nonewline $out [join $patched "\n"]
 close $out
-puts [format "Derated input checks at %s: %d values, setup +%.1f to +%.1f ps, hold +%.1f to +%.1f ps" \
-  $corner $raised $least_setup $most_setup $least_hold $most_hold]
+puts [format "Model at %s: %d checks over %d clock and %d data slews, setup %+.1f to %+.1f ps and hold %+.1f to %+.1f ps from the written values" \
+  $corner $checks [llength $clock_slews] [llength $data_slews] $least_setup $most_setup $least_hold $most_hold]
+if {$tables} {
+  puts [format "Model at %s: %d clock-to-output delays from the %s paths over %d clock slews, %+.1f to %+.1f ps from the written values at a clock slew of 0" \
+    $corner $delays $arc_paths [llength $clock_slews] $least_arc $most_arc]
+}
