@@ -18,9 +18,10 @@ report_slack before
 # The hold repair of the ECO reroutes every net, which moves the setup slack of the routed database. Only
 # footprint-equal swaps are made here, so the wires stay, and each round is timed on a fresh extraction. The
 # margin covers the coupling of the top's M6 wires over the tile, which the tile's extraction can't see: the bound
-# took 16 ps from a register-file read in run 13 and 20.3 ps in run 20, where a margin of 20 ps left -0.2 ps. A
-# margin of 30 ps holds run 20's coupling with 9.7 ps to spare.
-set setup_margin 30
+# took 16 ps from a register-file read in run 13 and 20.3 ps in run 20, where a margin of 20 ps left -0.2 ps. With a
+# margin of 30 ps it took 24.3 ps from another read on run 20's top, leaving +5.7 ps. A margin of 40 ps keeps the
+# 10 ps that closure aims at, and some room for the M6 of the next top, which the tile can't see when it is built.
+set setup_margin 40
 for {set round 1} {$round <= 4} {incr round} {
   set swapped [speed_up_by_vt ss $setup_margin]
   puts "vt_swap round $round: $swapped cells to SLVT"
