@@ -8,8 +8,8 @@ rems_tile,excepted_endpoints,0
 rems_tile,exceptions,2
 rems_tile,hold_slack_ns,0.013327
 rems_tile,period_ns,0.903
-rems_tile,power_mw,9.3199
-rems_tile,setup_slack_ns,0.030027
+rems_tile,power_mw,9.33563
+rems_tile,setup_slack_ns,0.040606
 rems_tile,synth_cells,17516
 rems_tile,timed_endpoints,4544
 rems_tile,wire_length_um,96429.5
