@@ -6,9 +6,8 @@ top ``rems_trig``, one for each channel, and each copy holds twelve placed copie
 of the tile ``rems_tile``. The copies may share ``pclk`` and the APB bus, each
 with its own ``apb_sel``, and share nothing else.
 
-The figures below come from the build of release 1.0 (run 20), whose figures
-``runs/signoff.csv`` holds, except the Liberty arcs of the sample inputs and
-the decoded outputs, which were read on the models of run 13. The run table
+The figures below come from the build of release 1.1 (run 22), whose figures
+``runs/signoff.csv`` holds. The run table
 and the record of each run are in Rems-TRIG runs. Outline, pin map, layers and
 bump grid are fixed by the floorplan and the sign-off configuration. Timing,
 drop, power and the scan chains of the top come from a build, so the next
@@ -171,8 +170,8 @@ these points. The chip's own drop down to the M9 straps is outside this 3%.
 ==========  ====================  ====================  ======================
 Level       VDD drop              VSS drop              Run
 ==========  ====================  ====================  ======================
-Tile        0.109%                0.142%                run 20, 9.31 mW
-Top         1.448%                1.442%                run 20, 136.0 mW with
+Tile        0.109%                0.148%                run 22, 9.34 mW
+Top         1.392%                1.576%                run 22, 136.4 mW with
                                                         every tile's current
 ==========  ====================  ====================  ======================
 
@@ -196,17 +195,17 @@ each Liberty model as the clock tree path of the clock pin.
 ==========  ======================  ======================  =================
 Clock       Insertion at SS         Insertion at FF         Source
 ==========  ======================  ======================  =================
-``clk``     459.4 to 662.1 ps,      304.0 to 410.1 ps,      design figures,
-            mean 605.1 ps           mean 387.8 ps           run 20
-``pclk``    60.9 to 63.3 ps,        36.3 to 38.7 ps,        design figures,
-            mean 62.2 ps            mean 37.5 ps            run 20
+``clk``     474.7 to 657.9 ps,      305.8 to 419.4 ps,      design figures,
+            mean 622.9 ps           mean 398.7 ps           run 22
+``pclk``    60.7 to 63.3 ps,        36.0 to 38.7 ps,        design figures,
+            mean 62.0 ps            mean 37.3 ps            run 22
 ``clk`` in  140.5 to 155.5 ps,      82.2 to 96.6 ps,        design figures,
-a tile      mean 147.6 ps           mean 88.3 ps            run 20
+a tile      mean 147.6 ps           mean 88.3 ps            run 22
 ==========  ======================  ======================  =================
 
 The top's ``clk`` range covers its registers and the tiles' clock pins, which
 are reached a tile's insertion delay earlier. Every register that takes or
-drives a port of the top is clocked within 19.7 ps of the mean at SS in run 20,
+drives a port of the top is clocked within 32.0 ps of the mean at SS in run 22,
 against the 45.2 ps (5% of the period) that the sign-off allows.
 Balance your tree to each copy's ``clk`` pin with this insertion, so that the
 interpolator's launching registers and the copy's port registers are clocked
@@ -225,22 +224,22 @@ top's registers at every corner, not from the edge at the ``clk`` pin. The
 Rems-TRIG specification, section Timing budgets, defines this reference.
 
 Each SDC file names the reference register of every port delay. In the
-databases of run 20 these are:
+databases of run 22 these are:
 
 ========  =======  ===================================================
 Mode      Clock    Reference register
 ========  =======  ===================================================
-func      clk      ``u_pattern_trigger/earlier_valid``
-shift     clk      ``u_pass_through/pass_out[364]``
-both      pclk     ``u_apb_bridge/held_address[6]``
+func      clk      ``u_core_regs/level2[5]``
+shift     clk      ``u_pass_through/west_stage[192]``
+both      pclk     ``u_apb_reset_sync/q``
 ========  =======  ===================================================
 
 The Liberty models count every arc from the clock pin, so they include the
 insertion delay. The setup values of the sample inputs are therefore negative
-and their hold values long (at SS on the models of run 13, setup -406.9 to
--467.2 ps and hold 459.8 to 513.3 ps on ``smp_data``), and the clock-to-output
-of ``sym_data`` reaches 904.7 ps at SS at the lightest load. These arcs were
-not read again on run 20's models. With the tree balanced as above, these arcs meet the budgets.
+and their hold values long (at SS on the top's model of run 22, setup -387.4
+to -242.1 ps and hold 393.0 to 513.4 ps on ``smp_data``), and the
+clock-to-output of ``sym_data`` reaches 831.1 ps at SS at the lightest load.
+With the tree balanced as above, these arcs meet the budgets.
 
 
 Resets
@@ -282,7 +281,7 @@ Scan
 ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are on the south edge.
 Both clocks shift at 10 ns. Keep ``scan_en`` low in functional mode, because it
 also opens every clock gate. The lengths below were traced through the final
-netlists of run 20, and the scan shift simulation passed on them through all
+netlists of run 22, and the scan shift simulation passed on them through all
 sixteen chains.
 
 ========  ========  ============  ==========  ================================
@@ -309,9 +308,9 @@ which you must cover at chip level or accept.
 
 * The coupling between the top's M6 wires and the tiles' M5 shapes is in
   neither level's parasitics, because each level is extracted alone and the
-  top sees a tile as its abstract. A bound on the layout of run 20 that adds
-  the top's M6 crossings to the tile's late paths gives -0.2 ps of setup at SS
-  inside the tile (+20.1 ps as extracted).
+  top sees a tile as its abstract. A bound on the layout of run 22 that adds
+  the top's M6 crossings to the tile's late paths at a Miller factor of 2
+  gives +21.2 ps of setup at SS inside the tile (+40.6 ps as extracted).
 * The tile's clock-to-output delays are written without the 5% OCV
   derates: derate them as you derate cells. One table serves late and early
   paths, so setup at TT and FF and hold at SS read the tile kinder than its
@@ -329,7 +328,7 @@ which you must cover at chip level or accept.
   been traced. The functional mode times the same scan inputs for hold.
 * ``rst_n`` and ``presetn`` have setup values only, from a bound of one period
   of their own clock, and no hold check.
-* Paths inside the block are not in the models. The sign-off of run 20 timed
+* Paths inside the block are not in the models. The sign-off of run 22 timed
   them flat at the top with the tiles' views, and none misses.
 * The models hold no power and no TT corner. Use the power figure above.
 

@@ -453,3 +453,9 @@ The worst path is a register file read, from ``read_addr[41]`` to
 ``ffe[1].equalizer/partial_q[6]``, and five endpoints of that kind miss. With a
 factor of 1 on the signal crossings, as the extraction treats the coupling it
 does see, setup keeps 0.9 ps.
+
+The tile's routed Vt swap keeps a setup margin for this coupling. At 20 ps
+the bound on run 20's layout gave -0.2 ps inside the tile at SS; at 30 ps it
+gave +5.7 ps on the same top (run record 21), and at 40 ps +21.2 ps on the
+top rebuilt in run 22 (833.6 fF on 1,467 nets, the worst path a register-file
+read into ``ffe[1].equalizer/partial_q[98]``).

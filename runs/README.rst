@@ -259,8 +259,28 @@ and the fix.
      - 0
      - 3,136 um2 (cells)
      - 20_clean_build_eighth_pass
+   * - make signoff at 7146a6f (run 20's clone): tile's routed Vt swap margin 30 ps; tile views and top unchanged
+     - both
+     - GDS at both levels; tile PASS, top PASS; all 22 steps pass, coupling bound +5.7 ps
+     - +15.3 ps (tile +30.0)
+     - 0
+     - +9.9 ps
+     - 0
+     - 0
+     - 3,136 um2 (cells)
+     - 21_coupling_margin_thirty
+   * - make signoff at af50db9 (fresh clone, pulled forward): tile views as slew tables, tile margin 40 ps, top rebuilt
+     - both
+     - GDS at both levels; tile PASS, top PASS; all 22 steps pass; --release PASS at both levels (release 1.1)
+     - +12.3 ps (tile +40.6)
+     - 0
+     - +13.0 ps
+     - 0
+     - 0
+     - 3,133 um2 (cells)
+     - 22_clean_build_slew_tables
 
-The pictures are ``rems_trig_final.png`` (the routed top of run 20, drawn
+The pictures are ``rems_trig_final.png`` (the routed top of run 22, drawn
 from its DEF by ``flow/scripts/picture.py`` with the tile's abstract),
 ``rems_tile_final.png`` (the routed tile),
 ``rems_trig_cts.png`` (the top after its clock tree),

@@ -11,31 +11,42 @@ twelve identical tiles (`rems_tile`, two symbol positions each) and a top
 
 ![Routed top: two rows of six tiles, the spine between them, the west and east zones](runs/rems_trig_final.png)
 
-Both levels are signed off. `make signoff` at commit 2c4cce2 (run 20, in a clone
-whose stages rerun by the content of their inputs, so that its databases are
-those of a clean build) gave `SIGNOFF PASS rems_tile` and `SIGNOFF PASS
-rems_trig`. The tile has setup +20.1 ps at SS and hold +13.3 ps at FF, the top
-setup +15.3 ps and hold +9.9 ps, with no router violation and DRC and LVS clean
-at both levels. The top's port registers lie within 19.7 ps of the mean clock
-arrival, against 45.2 ps, and its slowest clock pin has 29.4 ps of slew at TT,
-against 60 ps. `signoff run --release` passed at both levels on the databases of
-that build. Beside the sign-off, on the same build, flat timing of both netlists
-passed (setup +6.1 ps at SS, hold +9.9 ps at FF), as did the design figures and
-the top's scan shift through all sixteen chains, while the bound on the coupling
-over the tiles missed by 0.2 ps (see Open items), which is the one of `make
-signoff`'s 22 steps that failed. Two clean builds of one commit
-give identical stage databases, and the tile's stages came out identical on a
+Both levels are signed off. `make signoff` at commit af50db9 (run 22, in a clone
+that started with no build folder and was pulled forward before any stage that
+the later commits change, so that its databases are those of a clean build)
+gave `SIGNOFF PASS rems_tile` and `SIGNOFF PASS rems_trig`, and every one of its
+22 steps passed. The tile has setup +40.6 ps at SS and hold +13.3 ps at FF, the
+top setup +12.3 ps and hold +13.0 ps, with no router violation and DRC and LVS
+clean at both levels. The top's port registers lie within 32.0 ps of the mean
+clock arrival, against 45.2 ps, and its slowest clock pin has 33.1 ps of slew
+at TT, against 60 ps. `signoff run --release` passed at both levels on the
+databases of that build. Beside the sign-off, on the same build, flat timing of
+both netlists passed (setup +11.1 ps at SS, hold +13.0 ps at FF), as did the design figures, the top's scan
+shift through all sixteen chains and the bound on the coupling of the top's M6
+over the tiles (setup inside the tile +40.6 to +21.2 ps at SS). The tile's timing views are tables over the
+clock and the data slew, since the scalar views of earlier runs were kinder
+than flat timing (run record 22). Two clean builds of one commit give
+identical stage databases, and the tile's stages came out identical on a
 second machine (runs 15 and 17). What stays open of the closure plan is listed
 under Open items, and `signoff/pending` holds no row.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design and flow of commit 2c4cce2, built and signed off in
-run 20, with the documents of the commit tagged `v1.0`. On that build's
+Release 1.1 is the design and flow of commit af50db9, built and signed off in
+run 22, with the documents of the commit tagged `v1.1`. On that build's
 databases `signoff run signoff/rems_tile.toml --release` gave `SIGNOFF PASS
 rems_tile` and `signoff run signoff/rems_trig.toml --release` gave `SIGNOFF PASS
-rems_trig`. The coupling bound and the other items under Open items stand
-against it.
+rems_trig`. Against release 1.0 (tag `v1.0`, run 20) it changes the tile's
+routed Vt swap margin (20 to 40 ps, 262 cells to SLVT), which closes the
+coupling bound, and the tile's timing views, whose checks and clock-to-output
+delays now follow the slews that the top gives. The top was rebuilt on the new
+views; the RTL did not change.
+
+## Release 1.0
+
+Release 1.0 is the design and flow of commit 2c4cce2 (run 20, tag `v1.0`). Its
+coupling bound missed by 0.2 ps and its tile views were kinder than flat
+timing at some pins; release 1.1 mends both.
 
 RTL freeze is declared at commit 016d6dd. The tile's RTL is unchanged since
 commit 69649d7 (commit 820cc10 rewrites one line of the tap recoder without
@@ -46,22 +57,22 @@ a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +20.1 ps, top +15.3 ps at sign-off | run 20, commit 2c4cce2 |
-| Hold at SS and FF | 8 ps uncertainty | tile +13.3 ps, top +9.9 ps at sign-off | run 20 |
-| Port skew | port registers within 5% of the period (45.2 ps) of the mean | tile 8.3 ps, top 19.7 ps | run 20 |
-| Throughput | 24 symbols per cycle, no stall | 24.0 (`workload` run) | run 20 (bench in sign-off) |
+| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +40.6 ps, top +12.3 ps at sign-off | run 22, commit af50db9 |
+| Hold at SS and FF | 8 ps uncertainty | tile +13.3 ps, top +13.0 ps at sign-off | run 22 |
+| Port skew | port registers within 5% of the period (45.2 ps) of the mean | tile 8.3 ps, top 32.0 ps | run 22 |
+| Throughput | 24 symbols per cycle, no stall | 24.0 (`workload` run) | run 22 (bench in sign-off) |
 | Pass-through bus | exactly two cycles, data unchanged | checked in every cycle of every run | bench |
-| SLVT share | at most 32% of cells | tile 1.3%, top 5 cells of 22,232 (0.0%) | run 20 |
-| Tile utilization | 52% | 53.9% routed | run 20 |
-| Tile die | at most 4,830 um2, about 1:1.5 | 56.43 x 83.70 um (4,723 um2), 1:1.48 | run 20 |
-| Top die | at most 84,700 um2, about 2.5:1 | 463.70 x 180.36 um (83,633 um2), 2.57:1 | run 20 |
+| SLVT share | at most 32% of cells | tile 2.5%, top 7 cells of 22,324 (0.0%) | run 22 |
+| Tile utilization | 52% | 53.9% routed | run 22 |
+| Tile die | at most 4,830 um2, about 1:1.5 | 56.43 x 83.70 um (4,723 um2), 1:1.48 | run 22 |
+| Top die | at most 84,700 um2, about 2.5:1 | 463.70 x 180.36 um (83,633 um2), 2.57:1 | run 22 |
 | Channels and spine | at most 12 um | channels 10.03 um, spine 11.88 um | run 07 (floorplan unchanged) |
-| Clock slew | 60 ps at TT | tile 16.6 ps, top 29.4 ps | run 20 |
-| Routing | no overflow, no violation | both levels 0 overflow and 0 router violations; DRC and LVS pass at both levels | run 20 |
-| Static drop | 3% (1% tile, 2% top) | tile 0.142%, top 1.448% | run 20 |
-| Power | reported | tile 9.31 mW, top 136.0 mW with every tile | run 20 |
-| Tile size | 25,000 cells planned | 18,785 cells routed; the plan is corrected, nothing added | runs 01, 20 |
-| Top size | 17,000 cells planned | 22,232 cells routed | run 20 |
+| Clock slew | 60 ps at TT | tile 16.6 ps, top 33.1 ps | run 22 |
+| Routing | no overflow, no violation | both levels 0 overflow and 0 router violations; DRC and LVS pass at both levels | run 22 |
+| Static drop | 3% (1% tile, 2% top) | tile 0.148%, top 1.576% | run 22 |
+| Power | reported | tile 9.34 mW, top 136.4 mW with every tile | run 22 |
+| Tile size | 25,000 cells planned | 18,785 cells routed; the plan is corrected, nothing added | runs 01, 22 |
+| Top size | 17,000 cells planned | 22,324 cells routed | run 22 |
 | Mutants, coverage | 26 of 30 and 14 of 20 caught; 90% lines and branches | 30 of 30 and 20 of 20; 99.3% lines, 99.0% branches | doc/verification.rst |
 
 ## Tools
@@ -87,7 +98,7 @@ shift. `.ci/run` calls it.
 | Target | Result |
 |---|---|
 | `make tile-place`, `tile-cts`, `tile-global-route`, `tile-route`, `tile-final`, `tile-gds` | tile stages, each saving `build/rems_tile/STAGE.odb` |
-| `make views` | the routed tile's LEF and its SS and FF Liberty, each corner in a session of its own, with the OCV derates carried into the input checks |
+| `make views` | the routed tile's LEF and its SS and FF Liberty, each corner in a session of its own, with input checks as tables over the clock and data slews (OCV included) and clock-to-output delays over the clock slew and load |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, and every own check, with a verdict for each step |
 | `make tile-taps` | synthesis at 4, 5 and 6 taps |
 | `make top-place`, `top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-vt-swap`, `top-final`, `top-gds` | top stages on the routed tile's views, each saving `build/rems_trig/STAGE.odb` |
@@ -106,26 +117,27 @@ No sign-off item is open. These parts of the closure plan were not done or
 not fully shown:
 
 - The top's clock is a tree from the stock tree builder, mended by a script
-  (a register moved off a branch net, three late leaves tapped from an earlier
+  (a register moved off a branch net, late leaves tapped from an earlier
   branch, repeaters on slow branches) and balanced by delaying early groups.
-  It is not a designed trunk with matched taps. The port registers lie within
-  -19.4 to +20.2 ps of the mean at SS on the final database (own extraction,
-  run 20), and the sign-off gives 19.7 ps against 45.2 ps.
+  It is not a designed trunk with matched taps. The sign-off gives 32.0 ps of
+  port-register skew against 45.2 ps (run 22; 19.7 ps in run 20).
 - The top's ECO is not incremental. It routes every signal net afresh after
   its repair. An incremental route on run 18's routed top ran without the
   205,000 violations of the earlier attempt, but rerouted 73 untouched clock
   nets and took as long as a fresh route (run record 19).
 - The coupling between the top's M6 and the tile's M5 is bounded, not
-  extracted, and the bound misses. With every crossing added to the tile's
-  late paths at a Miller factor of 2 (829.7 fF on 1,467 tile nets, the worst
-  copy of each), setup inside the tile goes from +20.1 to -0.2 ps at SS, so
-  the coupling-bound step of `make signoff` fails (run 20). Each level as
-  extracted keeps its margin. The fix belongs to the tile's margin on its
-  worst internal paths or to the top's M6 over them, and was not made.
-- A tile's view is kinder than the flat netlist at some pins. Flat timing
-  gives setup +6.1 ps at SS from `scan_in[2]` into tile 2's register file,
-  where the top's sign-off on the tiles' views gives no path under +15.3 ps
-  (run 20). Both pass, but the cause of the difference was not traced.
+  extracted. The bound adds every crossing to the tile's late paths at a
+  Miller factor of 2 and passes (setup inside the tile +21.2 ps at SS, run 22); it leaves out M7
+  through gaps in M6 and the top's own M6 nets (Rems-TRIG verification,
+  section Coupling over the tiles).
+- The tile's views are within 1.5 ps of flat timing where they bind, but
+  still kinder by that much on the two paths compared (setup at SS into
+  tile 2, hold at FF out of tile 6, on run 20's top; run record 22). The other
+  check of each corner reads the tile through arcs of the other kind: hold at
+  SS and setup at TT and FF are kinder by the spread between the tile's late
+  and early paths (16.2 ps on the path compared). Flat timing times both
+  checks at SS and FF and passes. The top's own hand-off view keeps scalar
+  checks taken at slews of 0.
 
 ## Documents
 
