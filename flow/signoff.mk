@@ -27,6 +27,10 @@ SIGNOFF_STEP_NAMES := tile_gds tile_views top_gds signoff_tile signoff_top scan_
 # Hand-off views, and the bad views that their check must reject
 SIGNOFF_STEP_NAMES += handoff handoff_fault
 
+# The final stage reports of both levels (worst paths, the top's clock figures at SS, TT and FF), and the ECO's
+# patch check on a bad input
+SIGNOFF_STEP_NAMES += report_tile report_top eco_patch_fault
+
 # Build both levels, run the sign-off command on each and then the own checks
 # The top's scan shift took about 25 minutes in Icarus with other runs beside it (run record 18), so it gets an
 # hour in place of the script's default half hour.
@@ -61,6 +65,9 @@ signoff:
 	$(call signoff_step,handoff_fault,handoff,$(MAKE) --no-print-directory handoff-fault)
 	$(call signoff_step,strobe_report,top_gds,$(MAKE) --no-print-directory strobe-report)
 	$(call signoff_step,strobe_report_fault,top_gds,$(MAKE) --no-print-directory strobe-report-fault)
+	$(call signoff_step,report_tile,tile_gds,$(MAKE) --no-print-directory $(TILE)/final_timing.rpt)
+	$(call signoff_step,report_top,top_gds,$(MAKE) --no-print-directory $(TOP)/final_timing.rpt)
+	$(call signoff_step,eco_patch_fault,top_gds,$(MAKE) --no-print-directory eco-patch-fault)
 
 	@echo "signoff: step                 verdict"
 	@for step in $(SIGNOFF_STEP_NAMES); do \

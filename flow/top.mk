@@ -85,12 +85,31 @@ $(TOP)/route.odb: $(TOP)/route.sum
 	$(call openroad_stage,rems_trig,flow/scripts/detail_route.tcl,$(TOP)/route.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
 
 # Repair of the last misses on the routed database
+# The route is extracted in a session of its own, since extraction drops the patch rectangles of the wires in the
+# session's database (flow/scripts/extract.tcl).
 $(TOP)/eco.sum: $(TOP)/route.odb FORCE
 	$(call stamp,$@,$< $(TOP_VIEWS) $(TOP_STAGES) flow/scripts/eco_top.tcl flow/scripts/eco_route.tcl flow/scripts/clock_balance_top.tcl \
-	  flow/scripts/repair_top.tcl)
+	  flow/scripts/repair_top.tcl flow/scripts/extract.tcl)
 $(TOP)/eco.odb: $(TOP)/eco.sum
+	$(call openroad_stage,rems_trig,flow/scripts/extract.tcl,$(TOP)/route_extract.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR) STAGE=route)
 	$(call openroad_stage,rems_trig,flow/scripts/eco_top.tcl,$(TOP)/eco.log,TILE_VIEW_DIR=$(TOP_VIEW_DIR) ROUTE_THREADS=$(ROUTE_THREADS))
 	@grep '^eco' $(TOP)/eco.log
+
+# Check that the ECO's patch check rejects a routed DEF without patches
+# The bad input is a copy of the route stage's DEF with every patch rectangle taken out of its nets.
+ECO_PATCH_FAULT := $(TOP)/eco_patch_fault
+.PHONY: eco-patch-fault
+eco-patch-fault: $(TOP)/route.odb
+	@mkdir -p $(ECO_PATCH_FAULT)
+	sed -E '/^NETS /,/^END NETS/s/ RECT \( -?[0-9]+ -?[0-9]+ -?[0-9]+ -?[0-9]+ \)//' $(TOP)/route.def > $(ECO_PATCH_FAULT)/route_no_patches.def
+	@! cmp -s $(TOP)/route.def $(ECO_PATCH_FAULT)/route_no_patches.def || { echo "eco-patch-fault: the route's DEF has no patch"; exit 1; }
+	@if LEVEL=rems_trig BEFORE=$(TOP)/route.def AFTER=$(TOP)/route.def $(OPENROAD) flow/scripts/check_patches.tcl > $(ECO_PATCH_FAULT)/good.log 2>&1; \
+	  then grep '^eco patches' $(ECO_PATCH_FAULT)/good.log; else tail -n 5 $(ECO_PATCH_FAULT)/good.log; echo "eco-patch-fault: the route's own DEF failed"; exit 1; fi
+	@if LEVEL=rems_trig BEFORE=$(TOP)/route.def AFTER=$(ECO_PATCH_FAULT)/route_no_patches.def $(OPENROAD) flow/scripts/check_patches.tcl > $(ECO_PATCH_FAULT)/bad.log 2>&1; \
+	  then grep '^eco patches' $(ECO_PATCH_FAULT)/bad.log; echo "eco-patch-fault: a DEF without patches passed"; exit 1; fi
+	@grep 'left no patch rectangle' $(ECO_PATCH_FAULT)/bad.log \
+	  || { tail -n 5 $(ECO_PATCH_FAULT)/bad.log; echo "eco-patch-fault: the check failed for another reason"; exit 1; }
+	@echo "eco-patch-fault: the DEF without patches was rejected as expected"
 
 # Setup repair by Vt on the routed database
 # The swaps are listed in one session and applied to the routed database in another, so the wires stay.
@@ -144,9 +163,12 @@ ci-early-top: $(TOP)/synth.v $(PLACED_VIEWS)/rems_tile_tt.lib
 	signoff run signoff/rems_trig.toml --early $(TOP)/synth.v -D tile_views=$(PLACED_VIEWS) -D tile_lef=$(PLACED_VIEWS)/rems_tile.lef -j $(CI_CORES) --out build/signoff/ci/rems_trig.early
 
 # Report a stage of the top
+# The final report adds the typical corner, since the port registers' target holds at every corner; the tile's
+# typical view is written for power already.
 TOP_REPORTS := placed cts global_route final
-$(TOP)/%_timing.rpt: $(TOP)/%.odb flow/scripts/report_top.tcl flow/scripts/path_budget.tcl flow/scripts/clock_balance_top.tcl
-	$(call openroad_stage,rems_trig,flow/scripts/report_top.tcl,$@,TILE_VIEW_DIR=$(TOP_VIEW_DIR) STAGE=$*)
+$(TOP)/%_timing.rpt: $(TOP)/%.odb flow/scripts/report_top.tcl flow/scripts/path_budget.tcl flow/scripts/clock_balance_top.tcl \
+	  $(TOP_VIEW_DIR)/rems_tile_tt.lib
+	$(call openroad_stage,rems_trig,flow/scripts/report_top.tcl,$@,TILE_VIEW_DIR=$(TOP_VIEW_DIR) STAGE=$* CORNERS="$(if $(filter final,$*),ss tt ff,ss ff)")
 	@grep '^top' $@
 
 .PHONY: top-report top-signoff

@@ -30,6 +30,84 @@ proc wire_shapes {net} {
   return [lsort $shapes]
 }
 
+# List the patch rectangles of each routed net in a stage's DEF
+# The detailed router's minimum-area patches stand in the wires as rectangles that the wire path iterator does
+# not return, and whose offsets the decoder gives only through reference arguments, which the Tcl interface can't
+# pass. The stage's DEF holds them as 'RECT ( dx1 dy1 dx2 dy2 )' after a point. Nets are keyed by their name with
+# the DEF's escapes removed.
+proc def_patches {def_file} {
+  set file [open $def_file]
+  set patches [dict create]
+  set in_nets 0
+  set name ""
+  while {[gets $file line] >= 0} {
+    if {!$in_nets} {
+      set in_nets [string match "NETS *" $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    if {[regexp {^\s*- (\S+)} $line - def_name]} {
+      set name [string map {\\ {}} $def_name]
+    }
+    if {[string first " RECT " $line] < 0} {
+      continue
+    }
+    if {![regexp {(?:ROUTED|NEW) (\S+)(?: TAPER| TAPERRULE \S+| STYLE \d+)* \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line - \
+        layer x y x_low y_low x_high y_high]} {
+      close $file
+      error "unparsed patch in $def_file: $line"
+    }
+    dict lappend patches $name [list $layer [expr {$x + $x_low}] [expr {$y + $y_low}] [expr {$x + $x_high}] \
+      [expr {$y + $y_high}]]
+  }
+  close $file
+  if {!$in_nets} {
+    error "no NETS section in $def_file"
+  }
+  dict for {name list} $patches {
+    dict set patches $name [lsort $list]
+  }
+  return $patches
+}
+
+# Check the patches that the ECO's route left
+# Every routed net of the route stage's DEF had patches, so a DEF without any is a route that lost them. Each
+# clock net that the route held keeps the patches that it had.
+proc check_patches {before_def after_def} {
+  global eco_held_names
+  set before [def_patches $before_def]
+  set after [def_patches $after_def]
+  set count_before 0
+  dict for {name list} $before {
+    incr count_before [llength $list]
+  }
+  set count_after 0
+  dict for {name list} $after {
+    incr count_after [llength $list]
+  }
+  set held 0
+  set moved {}
+  foreach name $eco_held_names {
+    set key [string map {\\ {}} $name]
+    set list_before [expr {[dict exists $before $key] ? [dict get $before $key] : {}}]
+    set list_after [expr {[dict exists $after $key] ? [dict get $after $key] : {}}]
+    incr held [llength $list_before]
+    if {$list_before ne $list_after} {
+      lappend moved $name
+    }
+  }
+  puts [format "eco patches: %d in the route's nets, %d after the ECO; %d on the held clock nets, %d nets changed" \
+    $count_before $count_after $held [llength $moved]]
+  if {$count_after == 0} {
+    error "the ECO's route left no patch rectangle in $after_def"
+  }
+  if {[llength $moved] > 0} {
+    error "the patches of [llength $moved] held clock nets changed: [lrange $moved 0 9]"
+  }
+}
+
 # Record each cell's master, place and orientation
 proc cell_places {} {
   set places [dict create]
@@ -81,8 +159,9 @@ proc legalize_changed_cells {} {
 # changed, over the other wires, which it reads as blockages. On run 22's routed top it rerouted 6,227 nets in a
 # second, without the GRT-0229 (a gcell edge's usage wrapped below zero) that stopped it at the global-route stage.
 proc begin_incremental_route {} {
-  global eco_places eco_pins eco_clock_wires signal_layers clock_layers routing_adjustments
+  global eco_places eco_pins eco_clock_wires eco_patches build_dir signal_layers clock_layers routing_adjustments
   set block [ord::get_db_block]
+  set eco_patches [def_patches $build_dir/route.def]
   set eco_places [cell_places]
   set eco_pins [net_pins]
   set eco_clock_wires [dict create]
@@ -107,7 +186,7 @@ proc begin_incremental_route {} {
 # of their shapes, and each held net lends its wire and route guides until the route ends, so that the router
 # sees it as a net with nothing to route.
 proc hold_wires {nets} {
-  global held_guides held_wires
+  global held_guides held_wires eco_patches
   set tech [ord::get_db_tech]
   set block [ord::get_db_block]
   set holder [odb::dbNet_create $block eco_held_wires]
@@ -126,6 +205,13 @@ proc hold_wires {nets} {
         odb::dbSBox_create $special_wire $via $x $y COREWIRE
       } else {
         lassign $shape layer x_low y_low x_high y_high
+        odb::dbSBox_create $special_wire [$tech findLayer $layer] $x_low $y_low $x_high $y_high COREWIRE
+      }
+    }
+    set key [string map {\\ {}} [$net getName]]
+    if {[dict exists $eco_patches $key]} {
+      foreach patch [dict get $eco_patches $key] {
+        lassign $patch layer x_low y_low x_high y_high
         odb::dbSBox_create $special_wire [$tech findLayer $layer] $x_low $y_low $x_high $y_high COREWIRE
       }
     }
@@ -167,7 +253,7 @@ proc release_wires {nets} {
 # run 22's top, broke the connectivity of 1,468 nets that it had not routed (checkConnectivity break, pin not
 # visited), and then crashed (signal 11). The stage fails if any clock net that kept its pins has other wires.
 proc finish_incremental_route {drc_report} {
-  global build_dir eco_pins eco_clock_wires signal_layers clock_layers
+  global build_dir eco_pins eco_clock_wires eco_held_names signal_layers clock_layers
   set block [ord::get_db_block]
 
   set start [clock seconds]
@@ -209,6 +295,7 @@ proc finish_incremental_route {drc_report} {
       incr routed
     }
   }
+  set eco_held_names [dict keys $held_names]
   puts [format "eco route: %d nets changed pins (%d clock), %d nets to route, %d clock nets held" \
     [dict size $changed] $clock_changed $routed [llength $held]]
 

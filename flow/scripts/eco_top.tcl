@@ -25,9 +25,13 @@ foreach net [$block getNets] {
 }
 puts "Renamed $renamed nets"
 
-# Extract, then read the constraints
-# The SDC counts the port delays from the propagated clocks, so the parasitics come first.
-extract_routed_parasitics route
+# Read the route's parasitics, then the constraints
+# The SPEF comes from a session of its own (extract.tcl): extraction here would drop the patch rectangles of
+# every wire in this database, the clock wires that the route below keeps too. The SDC counts the port delays
+# from the propagated clocks, so the parasitics come first.
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/route.spef
+}
 read_sdc flow/constraints/${level}_func.sdc
 
 # Leave scan enable free, but time nothing from it
@@ -142,10 +146,14 @@ foreach {corner kind} {ss max ss min ff min} {
 }
 
 finish_incremental_route $build_dir/eco_drc.rpt
+report_design_area
+write_stage eco
+check_patches $build_dir/route.def $build_dir/eco.def
 
-# Extract again and measure what the route changed
-# Each endpoint that the repair left under 100 ps is compared. The port delays stay as read above, so the
-# change is the route's alone.
+# Extract the routed ECO and measure what the route changed
+# The database is written first, since extraction drops the patch rectangles of the session's wires. Each
+# endpoint that the repair left under 100 ps is compared. The port delays stay as read above, so the change is
+# the route's alone.
 extract_routed_parasitics eco
 report_misses routed
 foreach {corner kind} {ss max ss min ff min} {
@@ -173,6 +181,4 @@ foreach {corner kind} {ss max ss min ff min} {
     [lindex $losses [expr {$count / 100}] 0]]
 }
 
-report_design_area
 puts [format "eco time: %d s" [expr {[clock seconds] - $stage_start}]]
-write_stage eco
