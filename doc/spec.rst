@@ -591,6 +591,11 @@ every clock net whose pins it did not change, so only the data side of a hold
 path moves. On run 22's routed top, repaired to 30 and to 15 ps, this route
 took at most 15.1 ps of hold at FF and 13.8 ps at SS from an endpoint that the
 repair had left under 100 ps.
+OpenROAD's extraction rewrites every wire of the session's database and drops
+the detailed router's patch rectangles (its minimum-area patches), so no stage
+that writes a database extracts before it has written. The ECO reads the
+route's parasitics from an extraction in a session of its own, and it fails
+when its DEF holds no patch or a held clock net's patches changed.
 The routed repair keeps 25 ps of setup slack. It places one
 round of delay cells, each only where the path's setup slack exceeds 4.5 times
 the cell's delay at FF plus those 25 ps, because a new cell's net has no

@@ -340,6 +340,16 @@ and the fix.
      - 0 in the router, 20,441 markers at sign-off
      - not read
      - 25_top_trunk_eco_signoff
+   * - Attempt 5 with the ECO that keeps the router's patches, to sign-off
+     - top
+     - sign-off: FAIL on the record of release 1.1's figures only
+     - +59.4 ps
+     - 0
+     - +11.1 ps
+     - 0
+     - 0
+     - 2,873 um2 (cells)
+     - 26_top_eco_patches
 
 The pictures are ``rems_trig_final.png`` (the routed top of run 22, drawn
 from its DEF by ``flow/scripts/picture.py`` with the tile's abstract),
