@@ -533,9 +533,12 @@ buffers in front instead.
 One step of the earlier tree stays, for a cause of its own. The tree builder
 builds each listed net alone, so a clock gate's registers are not balanced
 against the free registers of the same local tree. After the tree, a balance
-step therefore puts a buffer in front of each leaf buffer, clock-gated
-register group and tile whose registers are clocked more than 20 ps before
-the mean of the top's registers at SS. A group is delayed only while every
+step therefore puts a buffer in front of each leaf buffer and clock-gated
+register group whose registers are clocked more than 20 ps before the tiles'
+registers at SS, and delays no tile. Measured against the mean of the top's
+registers instead, which the end zones' aim below makes later, the step
+delayed every tile by 27 ps and undid that aim (run record 26). A group is
+delayed only while every
 path that starts at it keeps 30 ps of setup slack, because a later clock takes
 time from the paths that start there. The routed ECO keeps every clock wire
 and makes no balance. The pclk tree serves only the APB side of the bridge at

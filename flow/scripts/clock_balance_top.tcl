@@ -185,12 +185,21 @@ proc may_delay {instances setup_guard hold_guard} {
 # record 10 and made the latest leaves later, since their common parent then drove more load. So did splitting
 # a late leaves' parent into two buffers, since the copy's input wire grew as long as the half of the net it took.
 # A group that may_delay refuses is left early and named in the log.
-proc balance_clock {corner tolerance rounds parasitics setup_guard hold_guard} {
+# With the reference 'tiles', the leaves are measured against the tiles' registers (their pins' arrival plus the
+# insertion of the view), which the trunk matches, and no tile is delayed. With 'registers' they are measured
+# against the mean of the top's registers, and early tiles are delayed too.
+proc balance_clock {corner tolerance rounds parasitics setup_guard hold_guard {reference registers}} {
   global clock_balance_buffer clock_balance_sizes
+  if {$reference ni {registers tiles}} {
+    error "balance_clock: unknown reference $reference"
+  }
   set delayed 0
   set refused [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
     lassign [clock_leaves $corner] leaves mean
+    if {$reference eq "tiles"} {
+      lassign [clock_tap_means $corner] - mean
+    }
     set changes 0
     dict for {leaf entry} $leaves {
       set offset [expr {[lindex $entry 0] - $mean}]
@@ -222,7 +231,11 @@ proc balance_clock {corner tolerance rounds parasitics setup_guard hold_guard} {
       incr changes
     }
     set insertion [tile_insertion $corner]
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rems_tile" *] -filter "name == clk"] {
+    set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == rems_tile" *] -filter "name == clk"]
+    if {$reference eq "tiles"} {
+      set tile_pins {}
+    }
+    foreach pin $tile_pins {
       set tile [get_full_name [$pin instance]]
       set offset [expr {[clock_arrival $pin $corner] + $insertion - $mean}]
       if {$offset >= -$tolerance || [dict exists $refused $tile]} {

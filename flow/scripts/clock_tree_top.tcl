@@ -303,10 +303,13 @@ report_worst_slack -min
 
 # Balance the gated branches
 # The tree builder builds each listed net alone, so a clock gate's registers are not balanced against the free
-# registers of the same local tree. Early leaf buffers get a buffer in front (see clock_balance_top.tcl). The
-# port delays stay as read above until the next stage reads the SDC again.
+# registers of the same local tree. Early leaf buffers get a buffer in front (see clock_balance_top.tcl). They
+# are measured against the tiles' registers, to which the trunk balances every tap, and the tiles are not
+# delayed: measured against the mean of the top's registers, which the end zones' 20 ps aim makes later, the
+# balance delayed every tile by 27 ps at SS and undid that aim (run records 26 and 28). The port delays stay as
+# read above until the next stage reads the SDC again.
 report_clock_balance built ss
-balance_clock ss $clock_balance_tolerance $clock_balance_rounds placement $clock_balance_setup_guard ""
+balance_clock ss $clock_balance_tolerance $clock_balance_rounds placement $clock_balance_setup_guard "" tiles
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 report_clock_balance balanced ss
