@@ -546,10 +546,12 @@ the south end of the west zone and is built by the tree builder from its
 port.
 
 The placement estimate after the tree takes every clock wire as M5, while the
-end zones' long local branches route on M6 and M7. On the routed top of run
-record 24 their registers came 20.5 ps (west) and 23.4 ps (east) earlier
-against the tiles' registers than the estimate had put them, so the tree aims
-the end zones' local trees 20 ps after the tiles' registers.
+end zones' long local branches route on M6 and M7. On the final top of run
+record 28, with no tile delayed, their registers came 14.8 ps (west) and 15.6
+ps (east) earlier against the tiles' registers than the estimate had put them,
+so the tree aims the end zones' local trees 15 ps after the tiles' registers.
+With delay buffers of about 18 ps at the tap, that is one buffer at each end
+tap.
 
 The global router took the trunk's branches onto M4 or over the tile rows when
 it routed the trunk with every other net. The clock tree stage therefore ends

@@ -70,10 +70,11 @@ set clock_tap_step 20
 set clock_tap_rounds 12
 
 # Route offset of the end zones' local trees (ps)
-# Against the tiles' registers, the routed end zones' registers came 20.5 ps (west) and 23.4 ps (east) earlier
-# than the placement estimate after the tree had put them (run record 24), since the estimate takes every clock
-# wire as M5 and their long branches route on M6 and M7. The tree aims them this much later.
-set clock_tap_route_offset {west 20 east 20}
+# Against the tiles' registers, the routed end zones' registers come earlier than the placement estimate after
+# the tree puts them, since the estimate takes every clock wire as M5 and their long branches route on M6 and M7:
+# 14.8 ps (west) and 15.6 ps (east) on the final top of run record 28, where the balance no longer delays the
+# tiles (20.5 and 23.4 ps in run record 24, where it did). The tree aims them this much later.
+set clock_tap_route_offset {west 15 east 15}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
