@@ -212,9 +212,10 @@ interpolator's launching registers and the copy's port registers are clocked
 together.
 
 These figures are release 1.1's, whose top clock is the tree builder's. The
-trunk on main reaches the tiles' clock pins 294.9 to 307.3 ps after the port
-at SS on the final top of run record 25, and its views will carry the new
-insertion once it is released.
+trunk on main reaches the tiles' clock pins 300.2 to 306.0 ps after the port
+at SS on the final top of run record 29, where the port registers lie within
+14.4 ps of their mean at SS, and its views will carry the new insertion once
+it is released.
 
 
 Port budgets

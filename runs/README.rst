@@ -350,10 +350,40 @@ and the fix.
      - 0
      - 2,873 um2 (cells)
      - 26_top_eco_patches
+   * - make signoff of 9141ee1 on an empty build folder
+     - both
+     - sign-off: tile PASS; top FAIL on the record only; 24 of 25 steps
+     - +35.0 ps
+     - 0
+     - +11.2 ps
+     - 0
+     - 0
+     - 2,858 um2 (cells)
+     - 27_clean_build_trunk_eco
+   * - Balance against the tiles, make signoff of 91fed03 from the placed top
+     - top
+     - sign-off: FAIL on the record only; stopped in the scan shift step
+     - +38.7 ps
+     - 0
+     - +9.4 ps
+     - 0
+     - 0
+     - 2,918 um2 (cells)
+     - 28_top_balance_to_tiles
+   * - End zones aimed 15 ps (attempt 7), by hand at 8 threads
+     - top
+     - ``--release`` at commit 0bec8b2: PASS at both levels
+     - +55.7 ps
+     - 0
+     - +15.2 ps
+     - 0
+     - 0
+     - 2,863 um2 (cells)
+     - 29_top_end_zones_aim
 
-The pictures are ``rems_trig_final.png`` (the routed top of run 22, drawn
-from its DEF by ``flow/scripts/picture.py`` with the tile's abstract),
-``rems_trig_clock.png`` (the clock nets of run 25's routed top, drawn by
+The pictures are ``rems_trig_final.png`` (the routed top of run record 29,
+drawn from its DEF by ``flow/scripts/picture.py`` with the tile's abstract),
+``rems_trig_clock.png`` (the clock nets of run record 29's routed top, drawn by
 ``flow/scripts/picture_clock.py``: M6 red, M7 yellow, M4 and M5 blue, M2 and
 M3 green), ``rems_trig_clock_run22.png`` (the same for run 22's tree),
 ``rems_tile_final.png`` (the routed tile),

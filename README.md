@@ -23,26 +23,35 @@ bound on the coupling of the top's M6 over the tiles (setup inside the tile
 +40.6 to +21.2 ps at SS). Two clean builds of one commit give identical stage
 databases (runs 15 and 17).
 
-The flow on main has moved past release 1.1 and is not signed off yet. The
+The flow on main has moved past release 1.1 and is not released yet. The
 top's clock is now a trunk drawn from the floorplan: a binary tree of BUFx16f
 from the centre of the spine, on wide M6 and M7, with eight taps at the same
 depth and wire length, and local trees under the taps (Rems-TRIG
-specification, section Clocks, modes and corners). On its routed top the
-tiles' clock pins lie within 5.6 ps of each other at SS, 330.2 ps after the
-port, and the port registers within 18.0 ps of their mean at SS and 10.4 ps
-at FF (run record 24, attempt 5; run 22's tree reached the tiles 474.7 to
-513.4 ps after the port). The routed ECO keeps every clock wire and needs a
-sixth of the delay cells (run record 23). Its detailed route, however, leaves
-no minimum-area patch, so the top's sign-off on run record 25's build failed
-on routing and DRC (`Min_Area` on M2 to M6, V1 enclosure and corner
-spacing), with every other check but the record of release 1.1's figures
-passing. On that build the sign-off read 26.1 ps of port skew (32.0 ps in
-run 22), 2,823.3 um2 of top cells (3,133.5), 134.4 mW (136.4) and 2,095
-delay cells in the top (5,647). The top's hand-off views are tables over the slews, as the tile's.
+specification, section Clocks, modes and corners). The routed ECO keeps every
+clock wire and the router's patches, and needs about a third of run 22's
+delay cells. `make signoff` of commit 9141ee1 on an empty build folder (run
+record 27) passed 24 of its 25 steps: `SIGNOFF PASS rems_tile`, and every
+check of the top but the record, which still held release 1.1's figures
+(less area, less wire, more setup slack now). That build's top: 2,857.9 um2
+of cells (3,133.5 in run 22), 134.6 mW (136.4), port skew 18.3 ps (32.0),
+clock latency 0.422 ns (0.624), setup +35.0 ps at SS, hold +11.2 ps at FF.
+Its tiles' clock pins spread 13.1 ps, over the 10 ps target, because the
+balance after the tree delayed every tile; commit 91fed03 stops that (run
+record 28), and commit 0bec8b2 aims the end zones at the estimate's measured
+bias (run record 29, built from run record 27's tile and placed top by hand
+with the make's own commands). On that build's final top the tiles' clock
+pins lie within 5.8 ps of each other at SS, 306.0 ps after the port, and the
+port registers within 14.4 ps of their mean at SS, 12.6 ps at TT and 11.8 ps
+at FF; setup is +55.7 ps at SS and hold +15.2 ps at FF, the sign-off's port
+skew 13.5 ps, and the top holds 2,771 delay cells (5,647 in run 22) in
+2,863.0 um2 of cells at 134.55 mW. `signoff run --release` at commit 0bec8b2
+passed at both levels on that build's databases (`SIGNOFF PASS rems_tile`,
+28 passed; `SIGNOFF PASS rems_trig`, 30 passed, lock and record included).
+Release 1.2 still needs one clean `make signoff` of that commit.
 What stays open is listed under Open items, and `signoff/pending` holds no
 row.
 
-![Clock nets of the routed top of run record 25: the trunk on M6 (red) and M7 (yellow) along the spine, the local trees of the end zones on M4 and M5 (blue) and M2 and M3 (green)](runs/rems_trig_clock.png)
+![Clock nets of the routed top of run record 29: the trunk on M6 (red) and M7 (yellow) along the spine, the local trees of the end zones on M4 and M5 (blue) and M2 and M3 (green)](runs/rems_trig_clock.png)
 
 ## Releases
 
@@ -54,6 +63,13 @@ The repository holds no tags, so a release is named by its commit.
 |---|---|---|---|---|---|
 | 1.0 | 2c4cce2 | 7bee67a | run 20 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.1 | af50db9 | c0fdc92 | run 22 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
+
+Release 1.2 is not made yet. Its first clean build (run record 27, commit
+9141ee1) failed only the record check of the top, whose figures the change
+moved, and its tiles' clock pins missed their target. The figures now in
+`runs/signoff.csv` come from a build of main's flow (run record 29), and
+release 1.2 is the next clean `make signoff` of commit 0bec8b2 or of a later
+commit that changes only documents.
 
 Release 1.1 changes the tile's routed Vt swap margin (20 to 40 ps, 262 cells
 to SLVT), which closes the coupling bound, and the tile's timing views, whose
@@ -71,17 +87,19 @@ a review or a failing test.
 ## Targets and results
 
 The figures are release 1.1's (run 22), but for the rows of the clock trunk,
-which are main's.
+the ECO, area and power, which are main's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tiles' clock pins (trunk) | within 10 ps of each other at SS | 5.6 ps routed, before the ECO; 12.4 ps on the final top of run 25 | runs 24 (attempt 5), 25 |
-| Insertion at the tiles' pins (trunk) | at most 350 ps at SS | 330.2 ps; 307.3 ps (run 22's tree: 513.4 ps) | runs 24 (attempt 5), 25 |
-| Port registers (trunk) | within 20 ps of their mean at every corner | 18.0 ps at SS, 10.4 ps at FF, routed before the ECO; 26.6 ps at SS on the final top of run 25; TT not read | runs 24 (attempt 5), 25 |
-| Delay cells and hold buffers in the top | at most half of run 22's 5,647 | 2,095 | run 25 |
+| Tiles' clock pins (trunk) | within 10 ps of each other at SS | 300.2 to 306.0 ps, spread 5.8 ps (run 27's build, whose balance delayed the tiles: 13.1 ps) | run 29, commit 0bec8b2 |
+| Insertion at the tiles' pins (trunk) | at most 350 ps at SS | 306.0 ps (run 22's tree: 513.4 ps) | run 29, commit 0bec8b2 |
+| Port registers (trunk) | within 20 ps of their mean at every corner | -14.0 to +14.4 ps at SS, -11.8 to +12.6 at TT, -10.6 to +11.8 at FF, by `report_top.tcl` | run 29, commit 0bec8b2 |
+| ECO's delay cells and hold buffers | at most half of run 22's 2,830 and about 600 | 754 delay cells and 3 hold buffers | run 29, commit 0bec8b2 |
+| Delay cells in the final top | (run 22: 5,647) | 2,771 (HB1 to HB4, by `power_groups.py`), 0.60 mW against 1.21 | run 29, commit 0bec8b2 |
+| Top's cell area and power | below run 22's 3,133.5 um2 and 136.4 mW | 2,863.0 um2 and 134.55 mW (sign-off) | run 29, commit 0bec8b2 |
 | Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +40.6 ps, top +12.3 ps at sign-off | run 22, commit af50db9 |
 | Hold at SS and FF | 8 ps uncertainty | tile +13.3 ps, top +13.0 ps at sign-off | run 22 |
-| Port skew | port registers within 5% of the period (45.2 ps) of the mean | tile 8.3 ps, top 32.0 ps | run 22 |
+| Port skew | port registers within 5% of the period (45.2 ps) of the mean | tile 8.3 ps, top 32.0 ps; main's top 13.5 ps (run 29) | run 22 |
 | Throughput | 24 symbols per cycle, no stall | 24.0 (`workload` run) | run 22 (bench in sign-off) |
 | Pass-through bus | exactly two cycles, data unchanged | checked in every cycle of every run | bench |
 | SLVT share | at most 32% of cells | tile 2.5%, top 7 cells of 22,324 (0.0%) | run 22 |
@@ -121,7 +139,7 @@ shift. `.ci/run` calls it.
 |---|---|
 | `make tile-place`, `tile-cts`, `tile-global-route`, `tile-route`, `tile-final`, `tile-gds` | tile stages, each saving `build/rems_tile/STAGE.odb` |
 | `make views` | the routed tile's LEF and its SS and FF Liberty, each corner in a session of its own, with input checks as tables over the clock and data slews (OCV included) and clock-to-output delays over the clock slew and load |
-| `make signoff` | both levels from the checkout to GDS, `signoff run` on each, and every own check, with a verdict for each step |
+| `make signoff` | both levels from the checkout to GDS, `signoff run` on each, every own check and the final reports of both levels (the top's at SS, TT and FF), with a verdict for each step |
 | `make tile-taps` | synthesis at 4, 5 and 6 taps |
 | `make top-place`, `top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-vt-swap`, `top-final`, `top-gds` | top stages on the routed tile's views, each saving `build/rems_trig/STAGE.odb` |
 | `make top-place TOP_TILE_VIEWS=placed` | top stages on the placed tile's views |
@@ -129,6 +147,7 @@ shift. `.ci/run` calls it.
 | `make strobe-report` | the worst setup at SS and hold at FF of the registered strobes, the LMS's copies of `CTRL` fields and the reset registers, in `build/rems_trig/STAGE_strobes.rpt` (`make strobe-report-fault` shows it failing on a missing register and a group without a path) |
 | `$PYTHON_EXE flow/scripts/power_groups.py build/signoff/rems_trig/power/instances.tsv build/rems_trig/final.def` | the sign-off's power of the top by group: clock network, delay cells, tiles, the rest |
 | `$PYTHON_EXE flow/scripts/picture_clock.py build/rems_trig/final.def PNG 1000 build/rems_tile/views/rems_tile.lef` | a picture of the routed top's clock nets |
+| `make eco-patch-fault` | the ECO's patch check fed a copy of the route's DEF without its patch rectangles, which it must reject |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, checked (`make handoff-fault` shows the check failing on bad views) |
 | `make -f tb/bench.mk bench-taps` | the bench at 4 and 5 taps |
 
@@ -139,30 +158,31 @@ folder and is never committed.
 
 No sign-off item of release 1.1 is open. On main:
 
-- The routed ECO's detailed route leaves no minimum-area patch: the NETS
-  section of the top's DEF holds 36,166 patch rectangles after the stage
-  `route` and none after the stage `eco`, and the top's sign-off fails on
-  routing (run record 25). The same held-clock detailed route, run in a
-  session of its own on the routed database without the repair and the
-  incremental global route, left 36,128 patches and no violation, so the
-  cause lies in what the ECO's session does before its route. Until it is
-  found, `make signoff` on main does not sign off the top.
+- Release 1.2 (issue 16) is not made. Main's design and flow (commit
+  0bec8b2) have been built from the tile and the placed top of run record
+  27 by hand with the make's own commands (run record 29), and its top's
+  figures are in `runs/signoff.csv`; `make signoff` of that commit on an
+  empty build folder has not been run. It should repeat run record 29's
+  stage digests, since the stages before the tree are those of run record
+  27 and the thread counts are the same.
+- Run record 29 ran the top's sign-off with `--release`, but not the make's
+  own steps (scan shift, flat timing, the coupling bound and the rest); they
+  passed on run record 27's build of the trunk, whose top differs from the
+  tree on.
 - The ECO keeps the wires of every clock net whose pins it did not change,
   but routes every signal net again in detail, along its guides. A detailed
   route of the changed nets alone, on run 22's routed top, left 724,044
   violations after its first pass, broke the connectivity of 1,468 nets that
-  it had not routed and crashed (run record 23).
-- The clock distribution meets its three targets on the routed top of run
-  record 24's attempt 5, but that attempt was not taken through the ECO and
-  the sign-off. On run record 25's final top (attempt 4), the tiles' pins
-  spread 12.4 ps (target 10 ps) and the port registers reach 26.6 ps from
-  their mean at SS (target 20 ps). Neither figure has been read at TT.
-- Release 1.2 (issue 16) needs one clean `make signoff` of main once the ECO
-  keeps its patches; the power by group before and after, the top's cell
-  area and power against run 22, and `--release` at both levels wait for it.
-  `flow/scripts/power_groups.py` gives run 22's top 540 clock network cells
-  (3.68 mW) and 5,647 delay cells (1.21 mW) of its 24.36 mW, and run 25's 331
-  (2.51 mW) and 2,095 (0.49 mW) of its 22.41 mW.
+  it had not routed and crashed (run record 23). The ECO's slew repair may
+  resize a cell on a clock net, whose wires are then routed again (one net
+  in run record 27).
+- The ECO moves its new hold cells to the centre of their loads before
+  legalizing them, and legalization put the same 32 to 39 cells back in each
+  of the 8 passes (run records 26, 27, 29): the step does not converge, and
+  is kept only for the cells that it does move.
+- The ECO's route took up to 16.4 ps of hold at FF from an endpoint that
+  the repair had left under 100 ps (run record 29, the output `sym_data[23]`,
+  which kept 68.1 ps), 0.4 ps more than the routed hold margin of 16 ps.
 - The coupling between the top's M6 and the tile's M5 is bounded, not
   extracted. The bound adds every crossing to the tile's late paths at a
   Miller factor of 2 and passes (setup inside the tile +21.2 ps at SS, run 22); it leaves out M7
