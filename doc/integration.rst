@@ -6,8 +6,8 @@ top ``rems_trig``, one for each channel, and each copy holds twelve placed copie
 of the tile ``rems_tile``. The copies may share ``pclk`` and the APB bus, each
 with its own ``apb_sel``, and share nothing else.
 
-The figures below come from the build of release 1.1 (run 22), whose figures
-``runs/signoff.csv`` holds. The run table
+The figures below come from the build of release 1.2 (run record 30), whose
+figures ``runs/signoff.csv`` holds. The run table
 and the record of each run are in Rems-TRIG runs. Outline, pin map, layers and
 bump grid are fixed by the floorplan and the sign-off configuration. Timing,
 drop, power and the scan chains of the top come from a build, so the next
@@ -170,9 +170,10 @@ these points. The chip's own drop down to the M9 straps is outside this 3%.
 ==========  ====================  ====================  ======================
 Level       VDD drop              VSS drop              Run
 ==========  ====================  ====================  ======================
-Tile        0.109%                0.148%                run 22, 9.34 mW
-Top         1.392%                1.576%                run 22, 136.4 mW with
-                                                        every tile's current
+Tile        0.109%                0.148%                run record 30, 9.34 mW
+Top         1.346%                1.248%                run record 30, 134.55 mW
+                                                        with every tile's
+                                                        current
 ==========  ====================  ====================  ======================
 
 The power is that of the testbench's sustained workload at TT, which you can
@@ -195,27 +196,23 @@ each Liberty model as the clock tree path of the clock pin.
 ==========  ======================  ======================  =================
 Clock       Insertion at SS         Insertion at FF         Source
 ==========  ======================  ======================  =================
-``clk``     474.7 to 657.9 ps,      305.8 to 419.4 ps,      design figures,
-            mean 622.9 ps           mean 398.7 ps           run 22
-``pclk``    60.7 to 63.3 ps,        36.0 to 38.7 ps,        design figures,
-            mean 62.0 ps            mean 37.3 ps            run 22
+``clk``     281.9 to 434.1 ps,      190.7 to 280.3 ps,      design figures,
+            mean 403.8 ps           mean 263.8 ps           run record 30
+``pclk``    60.6 to 63.4 ps,        36.0 to 38.9 ps,        design figures,
+            mean 62.0 ps            mean 37.6 ps            run record 30
 ``clk`` in  140.5 to 155.5 ps,      82.2 to 96.6 ps,        design figures,
-a tile      mean 147.6 ps           mean 88.3 ps            run 22
+a tile      mean 147.6 ps           mean 88.3 ps            run record 30
 ==========  ======================  ======================  =================
 
 The top's ``clk`` range covers its registers and the tiles' clock pins, which
-are reached a tile's insertion delay earlier. Every register that takes or
-drives a port of the top is clocked within 32.0 ps of the mean at SS in run 22,
-against the 45.2 ps (5% of the period) that the sign-off allows.
+are reached a tile's insertion delay earlier (281.9 to 287.4 ps at SS).
+Every register that takes or drives a port of the top is clocked within 13.5
+ps of the mean at SS in run record 30, against the 45.2 ps (5% of the period)
+that the sign-off allows.
 Balance your tree to each copy's ``clk`` pin with this insertion, so that the
 interpolator's launching registers and the copy's port registers are clocked
 together.
 
-These figures are release 1.1's, whose top clock is the tree builder's. The
-trunk on main reaches the tiles' clock pins 300.2 to 306.0 ps after the port
-at SS on the final top of run record 29, where the port registers lie within
-14.4 ps of their mean at SS, and its views will carry the new insertion once
-it is released.
 
 
 Port budgets
@@ -230,21 +227,23 @@ top's registers at every corner, not from the edge at the ``clk`` pin. The
 Rems-TRIG specification, section Timing budgets, defines this reference.
 
 Each SDC file names the reference register of every port delay. In the
-databases of run 22 these are:
+databases of run record 30 these are:
 
 ========  =======  ===================================================
 Mode      Clock    Reference register
 ========  =======  ===================================================
-func      clk      ``u_core_regs/level2[5]``
-shift     clk      ``u_pass_through/west_stage[192]``
-both      pclk     ``u_apb_reset_sync/q``
+func      clk      ``u_core_regs/level1[0]``
+shift     clk      ``u_pass_through/west_stage[510]``
+both      pclk     ``u_apb_bridge/held_data[18]``
 ========  =======  ===================================================
 
 The Liberty models count every arc from the clock pin, so they include the
 insertion delay. The setup values of the sample inputs are therefore negative
-and their hold values long (at SS on the top's model of run 22, setup -387.4
-to -242.1 ps and hold 393.0 to 513.4 ps on ``smp_data``), and the
-clock-to-output of ``sym_data`` reaches 831.1 ps at SS at the lightest load.
+and their hold values long (at SS on the top's model of run record 30, at a
+clock slew of 20 ps and a data slew of 50 ps, setup -218.9 to -143.6 ps and
+hold 248.7 to 307.0 ps on ``smp_data``), and the clock-to-output of
+``sym_data`` is 549.1 to 643.2 ps at SS at that clock slew and the lightest
+load.
 With the tree balanced as above, these arcs meet the budgets.
 
 
@@ -287,8 +286,8 @@ Scan
 ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are on the south edge.
 Both clocks shift at 10 ns. Keep ``scan_en`` low in functional mode, because it
 also opens every clock gate. The lengths below were traced through the final
-netlists of run 22, and the scan shift simulation passed on them through all
-sixteen chains.
+netlists of run record 30, and the scan shift simulation passed on them
+through all sixteen chains.
 
 ========  ========  ============  ==========  ================================
 Chain     Clock     Flip-flops    Inverting   Content
@@ -314,9 +313,10 @@ which you must cover at chip level or accept.
 
 * The coupling between the top's M6 wires and the tiles' M5 shapes is in
   neither level's parasitics, because each level is extracted alone and the
-  top sees a tile as its abstract. A bound on the layout of run 22 that adds
-  the top's M6 crossings to the tile's late paths at a Miller factor of 2
-  gives +21.2 ps of setup at SS inside the tile (+40.6 ps as extracted).
+  top sees a tile as its abstract. A bound on the layout of run record 30
+  that adds the top's M6 crossings to the tile's late paths at a Miller
+  factor of 2 gives +21.3 ps of setup at SS inside the tile (+40.6 ps as
+  extracted).
 * The clock-to-output delays of both levels are written without the 5% OCV
   derates: derate them as you derate cells. One table serves late and early
   paths, so setup at TT and FF and hold at SS read a level kinder than its
@@ -324,15 +324,15 @@ which you must cover at chip level or accept.
   (26.5 ps for hold at SS into ``sym_data[22]`` on run 22's top).
 * The models hold the functional mode with ``scan_en`` at 0. Time scan shift
   with the netlists, SPEF and ``LEVEL_shift.sdc``. In that mode OpenSTA
-  leaves 280 scan inputs of the tile untimed, and 2,463 endpoints of the top
-  (409 scan inputs, 2,052 configuration and tap pins of the tiles and 2
-  others). OpenSTA finds no path at all into these scan inputs in that mode,
+  leaves 280 scan inputs of the tile untimed, and 2,467 endpoints of the top
+  in run record 30 (2,463 in run 22: 409 scan inputs, 2,052 configuration
+  and tap pins of the tiles and 2 others). OpenSTA finds no path at all into these scan inputs in that mode,
   for example from one register-file word to the next, and the cause has not
   been traced. The functional mode times the same scan inputs for hold.
 * ``rst_n`` and ``presetn`` have setup values only, from a bound of one period
   of their own clock, and no hold check.
-* Paths inside the block are not in the models. The sign-off of run 22 timed
-  them flat at the top with the tiles' views, and none misses.
+* Paths inside the block are not in the models. The sign-off of run record
+  30 timed them flat at the top with the tiles' views, and none misses.
 * The models hold no power and no TT corner. Use the power figure above.
 
 

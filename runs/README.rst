@@ -380,9 +380,20 @@ and the fix.
      - 0
      - 2,863 um2 (cells)
      - 29_top_end_zones_aim
+   * - Release 1.2: make signoff of 1fe9180 on an empty build folder
+     - both
+     - sign-off: PASS at both levels, 25 of 25 steps; ``--release`` PASS at both levels
+     - +55.7 ps
+     - 0
+     - +15.2 ps
+     - 0
+     - 0
+     - 2,863 um2 (cells)
+     - 30_release_1_2
 
 The pictures are ``rems_trig_final.png`` (the routed top of run record 29,
-drawn from its DEF by ``flow/scripts/picture.py`` with the tile's abstract),
+whose databases run record 30 repeats digest for digest, drawn from its DEF
+by ``flow/scripts/picture.py`` with the tile's abstract),
 ``rems_trig_clock.png`` (the clock nets of run record 29's routed top, drawn by
 ``flow/scripts/picture_clock.py``: M6 red, M7 yellow, M4 and M5 blue, M2 and
 M3 green), ``rems_trig_clock_run22.png`` (the same for run 22's tree),

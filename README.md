@@ -11,43 +11,27 @@ twelve identical tiles (`rems_tile`, two symbol positions each) and a top
 
 ![Routed top: two rows of six tiles, the spine between them, the west and east zones](runs/rems_trig_final.png)
 
-Release 1.1 (commit af50db9, run 22) is the signed-off design: `make signoff`
+Release 1.2 (design and flow of commit 0bec8b2, built at commit 1fe9180, run
+record 30) is the signed-off design. `make signoff` on an empty build folder
 gave `SIGNOFF PASS rems_tile` and `SIGNOFF PASS rems_trig`, every one of its
-22 steps passed, and `signoff run --release` passed at both levels on that
-build's databases. The tile has setup +40.6 ps at SS and hold +13.3 ps at FF,
-the top setup +12.3 ps and hold +13.0 ps, with no router violation and DRC and
-LVS clean at both levels. Beside the sign-off, on the same build, flat timing
-of both netlists passed (setup +11.1 ps at SS, hold +13.0 ps at FF), as did
-the design figures, the top's scan shift through all sixteen chains and the
-bound on the coupling of the top's M6 over the tiles (setup inside the tile
-+40.6 to +21.2 ps at SS). Two clean builds of one commit give identical stage
-databases (runs 15 and 17).
+25 steps passed, and `signoff run --release` passed at both levels on that
+build's databases. The top's clock is a trunk drawn from the floorplan: a
+binary tree of BUFx16f from the centre of the spine, on wide M6 and M7, with
+eight taps at the same depth and wire length, and local trees under the taps
+(Rems-TRIG specification, section Clocks, modes and corners). The tiles'
+clock pins lie within 5.8 ps of each other at SS, 306.0 ps after the port, and
+the port registers within 14.4 ps of their mean at SS, 12.6 ps at TT and 11.8
+ps at FF. The routed ECO keeps every clock wire and the router's patches. The
+tile has setup +40.6 ps at SS and hold +13.3 ps at FF, the top setup +55.7 ps
+and hold +15.2 ps, with no router violation and DRC and LVS clean at both
+levels. The top holds 2,771 delay cells (5,647 in release 1.1) in 2,863 um2 of
+cells at 134.55 mW with every tile (3,133.5 um2 and 136.4 mW). Beside the
+sign-off, on the same build, flat timing of both netlists passed (setup +40.6
+ps at SS, hold +13.3 ps at FF), as did the design figures, the top's scan
+shift through all sixteen chains and the bound on the coupling of the top's
+M6 over the tiles (setup inside the tile +21.3 ps at SS). Clean builds of one
+commit give identical stage databases (runs 15 and 17, run records 29 and 30).
 
-The flow on main has moved past release 1.1 and is not released yet. The
-top's clock is now a trunk drawn from the floorplan: a binary tree of BUFx16f
-from the centre of the spine, on wide M6 and M7, with eight taps at the same
-depth and wire length, and local trees under the taps (Rems-TRIG
-specification, section Clocks, modes and corners). The routed ECO keeps every
-clock wire and the router's patches, and needs about a third of run 22's
-delay cells. `make signoff` of commit 9141ee1 on an empty build folder (run
-record 27) passed 24 of its 25 steps: `SIGNOFF PASS rems_tile`, and every
-check of the top but the record, which still held release 1.1's figures
-(less area, less wire, more setup slack now). That build's top: 2,857.9 um2
-of cells (3,133.5 in run 22), 134.6 mW (136.4), port skew 18.3 ps (32.0),
-clock latency 0.422 ns (0.624), setup +35.0 ps at SS, hold +11.2 ps at FF.
-Its tiles' clock pins spread 13.1 ps, over the 10 ps target, because the
-balance after the tree delayed every tile; commit 91fed03 stops that (run
-record 28), and commit 0bec8b2 aims the end zones at the estimate's measured
-bias (run record 29, built from run record 27's tile and placed top by hand
-with the make's own commands). On that build's final top the tiles' clock
-pins lie within 5.8 ps of each other at SS, 306.0 ps after the port, and the
-port registers within 14.4 ps of their mean at SS, 12.6 ps at TT and 11.8 ps
-at FF; setup is +55.7 ps at SS and hold +15.2 ps at FF, the sign-off's port
-skew 13.5 ps, and the top holds 2,771 delay cells (5,647 in run 22) in
-2,863.0 um2 of cells at 134.55 mW. `signoff run --release` at commit 0bec8b2
-passed at both levels on that build's databases (`SIGNOFF PASS rems_tile`,
-28 passed; `SIGNOFF PASS rems_trig`, 30 passed, lock and record included).
-Release 1.2 still needs one clean `make signoff` of that commit.
 What stays open is listed under Open items, and `signoff/pending` holds no
 row.
 
@@ -63,13 +47,14 @@ The repository holds no tags, so a release is named by its commit.
 |---|---|---|---|---|---|
 | 1.0 | 2c4cce2 | 7bee67a | run 20 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.1 | af50db9 | c0fdc92 | run 22 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
+| 1.2 | 0bec8b2 | 1fe9180 | run record 30 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 
-Release 1.2 is not made yet. Its first clean build (run record 27, commit
-9141ee1) failed only the record check of the top, whose figures the change
-moved, and its tiles' clock pins missed their target. The figures now in
-`runs/signoff.csv` come from a build of main's flow (run record 29), and
-release 1.2 is the next clean `make signoff` of commit 0bec8b2 or of a later
-commit that changes only documents.
+Release 1.2 gives the top a clock trunk drawn from the floorplan in place of
+the tree builder's tree, and an ECO that keeps the clock wires, so that its
+hold margin falls from 30 to 16 ps. Its build (run record 30) was started on
+an empty build folder at commit 1fe9180, which changes only documents after
+0bec8b2, with no pull in between. The tile is release 1.1's, digest for
+digest.
 
 Release 1.1 changes the tile's routed Vt swap margin (20 to 40 ps, 262 cells
 to SLVT), which closes the coupling bound, and the tile's timing views, whose
@@ -86,33 +71,33 @@ a review or a failing test.
 
 ## Targets and results
 
-The figures are release 1.1's (run 22), but for the rows of the clock trunk,
-the ECO, area and power, which are main's.
+The figures are release 1.2's (run record 30, commit 1fe9180), but where a row
+names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tiles' clock pins (trunk) | within 10 ps of each other at SS | 300.2 to 306.0 ps, spread 5.8 ps (run 27's build, whose balance delayed the tiles: 13.1 ps) | run 29, commit 0bec8b2 |
-| Insertion at the tiles' pins (trunk) | at most 350 ps at SS | 306.0 ps (run 22's tree: 513.4 ps) | run 29, commit 0bec8b2 |
-| Port registers (trunk) | within 20 ps of their mean at every corner | -14.0 to +14.4 ps at SS, -11.8 to +12.6 at TT, -10.6 to +11.8 at FF, by `report_top.tcl` | run 29, commit 0bec8b2 |
-| ECO's delay cells and hold buffers | at most half of run 22's 2,830 and about 600 | 754 delay cells and 3 hold buffers | run 29, commit 0bec8b2 |
-| Delay cells in the final top | (run 22: 5,647) | 2,771 (HB1 to HB4, by `power_groups.py`), 0.60 mW against 1.21 | run 29, commit 0bec8b2 |
-| Top's cell area and power | below run 22's 3,133.5 um2 and 136.4 mW | 2,863.0 um2 and 134.55 mW (sign-off) | run 29, commit 0bec8b2 |
-| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +40.6 ps, top +12.3 ps at sign-off | run 22, commit af50db9 |
-| Hold at SS and FF | 8 ps uncertainty | tile +13.3 ps, top +13.0 ps at sign-off | run 22 |
-| Port skew | port registers within 5% of the period (45.2 ps) of the mean | tile 8.3 ps, top 32.0 ps; main's top 13.5 ps (run 29) | run 22 |
-| Throughput | 24 symbols per cycle, no stall | 24.0 (`workload` run) | run 22 (bench in sign-off) |
+| Tiles' clock pins (trunk) | within 10 ps of each other at SS | 300.2 to 306.0 ps, spread 5.8 ps | run record 30 |
+| Insertion at the tiles' pins (trunk) | at most 350 ps at SS | 306.0 ps (release 1.1's tree: 513.4 ps) | run record 30 |
+| Port registers (trunk) | within 20 ps of their mean at every corner | -14.0 to +14.4 ps at SS, -11.8 to +12.6 at TT, -10.6 to +11.8 at FF, by `report_top.tcl` | run record 30 |
+| ECO's delay cells and hold buffers | at most half of run 22's 2,830 and about 600 | 754 delay cells and 3 hold buffers | run record 30 |
+| Delay cells in the final top | (run 22: 5,647) | 2,771 (HB1 to HB4, by `power_groups.py`), 0.60 mW against 1.21 | run record 30 |
+| Top's cell area and power | below run 22's 3,133.5 um2 and 136.4 mW | 2,863 um2 and 134.55 mW (sign-off) | run record 30 |
+| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +40.6 ps, top +55.7 ps at sign-off | run record 30 |
+| Hold at SS and FF | 8 ps uncertainty | tile +13.3 ps, top +15.2 ps at sign-off (FF) | run record 30 |
+| Port skew | port registers within 5% of the period (45.2 ps) of the mean | tile 7.9 ps, top 13.5 ps | run record 30 |
+| Throughput | 24 symbols per cycle, no stall | 24.0 (`workload` run) | bench in sign-off |
 | Pass-through bus | exactly two cycles, data unchanged | checked in every cycle of every run | bench |
-| SLVT share | at most 32% of cells | tile 2.5%, top 7 cells of 22,324 (0.0%) | run 22 |
-| Tile utilization | 52% | 53.9% routed | run 22 |
-| Tile die | at most 4,830 um2, about 1:1.5 | 56.43 x 83.70 um (4,723 um2), 1:1.48 | run 22 |
-| Top die | at most 84,700 um2, about 2.5:1 | 463.70 x 180.36 um (83,633 um2), 2.57:1 | run 22 |
+| SLVT share | at most 32% of cells | tile 2.5%, top 0.0% | run record 30 |
+| Tile utilization | 52% | 53.9% routed | run record 30 |
+| Tile die | at most 4,830 um2, about 1:1.5 | 56.43 x 83.70 um (4,723 um2), 1:1.48 | run record 30 |
+| Top die | at most 84,700 um2, about 2.5:1 | 463.70 x 180.36 um (83,633 um2), 2.57:1 | run record 30 |
 | Channels and spine | at most 12 um | channels 10.03 um, spine 11.88 um | run 07 (floorplan unchanged) |
-| Clock slew | 60 ps at TT | tile 16.6 ps, top 33.1 ps | run 22 |
-| Routing | no overflow, no violation | both levels 0 overflow and 0 router violations; DRC and LVS pass at both levels | run 22 |
-| Static drop | 3% (1% tile, 2% top) | tile 0.148%, top 1.576% | run 22 |
-| Power | reported | tile 9.34 mW, top 136.4 mW with every tile | run 22 |
+| Clock slew | 60 ps at TT | tile 16.6 ps, top 36.2 ps | run record 30 |
+| Routing | no overflow, no violation | both levels 0 overflow and 0 router violations; DRC and LVS pass at both levels | run record 30 |
+| Static drop | 3% (1% tile, 2% top) | tile 0.148%, top 1.346% (worst rail) | run record 30 |
+| Power | reported | tile 9.34 mW, top 134.55 mW with every tile | run record 30 |
 | Tile size | 25,000 cells planned | 18,785 cells routed; the plan is corrected, nothing added | runs 01, 22 |
-| Top size | 17,000 cells planned | 22,324 cells routed | run 22 |
+| Top size | 17,000 cells planned | 19,228 cells placed | run record 29 |
 | Mutants, coverage | 26 of 30 and 14 of 20 caught; 90% lines and branches | 30 of 30 and 20 of 20; 99.3% lines, 99.0% branches | doc/verification.rst |
 
 ## Tools
@@ -156,38 +141,28 @@ folder and is never committed.
 
 ## Open items
 
-No sign-off item of release 1.1 is open. On main:
+No sign-off item of release 1.2 is open, and `signoff/pending` holds no row.
+These are open:
 
-- Release 1.2 (issue 16) is not made. Main's design and flow (commit
-  0bec8b2) have been built from the tile and the placed top of run record
-  27 by hand with the make's own commands (run record 29), and its top's
-  figures are in `runs/signoff.csv`; `make signoff` of that commit on an
-  empty build folder has not been run. It should repeat run record 29's
-  stage digests, since the stages before the tree are those of run record
-  27 and the thread counts are the same.
-- Run record 29 ran the top's sign-off with `--release`, but not the make's
-  own steps (scan shift, flat timing, the coupling bound and the rest); they
-  passed on run record 27's build of the trunk, whose top differs from the
-  tree on.
-- The ECO keeps the wires of every clock net whose pins it did not change,
-  but routes every signal net again in detail, along its guides. A detailed
-  route of the changed nets alone, on run 22's routed top, left 724,044
-  violations after its first pass, broke the connectivity of 1,468 nets that
-  it had not routed and crashed (run record 23). The ECO's slew repair may
-  resize a cell on a clock net, whose wires are then routed again (one net
-  in run record 27).
+- The ECO of release 1.2 keeps the wires of every clock net whose pins it
+  did not change, but routes every signal net again in detail, along its
+  guides. A detailed route of the changed nets alone, on run 22's routed top,
+  left 724,044 violations after its first pass, broke the connectivity of
+  1,468 nets that it had not routed and crashed (run record 23). The ECO's
+  slew repair may resize a cell on a clock net, whose wires are then routed
+  again (one net in run record 27).
 - The ECO moves its new hold cells to the centre of their loads before
   legalizing them, and legalization put the same 32 to 39 cells back in each
-  of the 8 passes (run records 26, 27, 29): the step does not converge, and
-  is kept only for the cells that it does move.
+  of the 8 passes (run records 26, 27, 29 and 30), so the step does not
+  converge. It is kept only for the cells that it does move.
 - The ECO's route took up to 16.4 ps of hold at FF from an endpoint that
-  the repair had left under 100 ps (run record 29, the output `sym_data[23]`,
+  the repair had left under 100 ps (run record 30, the output `sym_data[23]`,
   which kept 68.1 ps), 0.4 ps more than the routed hold margin of 16 ps.
 - The coupling between the top's M6 and the tile's M5 is bounded, not
   extracted. The bound adds every crossing to the tile's late paths at a
-  Miller factor of 2 and passes (setup inside the tile +21.2 ps at SS, run 22); it leaves out M7
-  through gaps in M6 and the top's own M6 nets (Rems-TRIG verification,
-  section Coupling over the tiles).
+  Miller factor of 2 and passes (setup inside the tile +21.3 ps at SS, run
+  record 30). It leaves out M7 through gaps in M6 and the top's own M6 nets
+  (Rems-TRIG verification, section Coupling over the tiles).
 - The tile's views are within 1.5 ps of flat timing where they bind, but
   still kinder by that much on the two paths compared (setup at SS into
   tile 2, hold at FF out of tile 6, on run 20's top; run record 22). The other
