@@ -589,18 +589,21 @@ registers against the tiles' registers and the spread of the port registers,
 at every corner, and each run record quotes them.
 
 Hold is repaired to 8 ps beyond the 8 ps uncertainty after the tree and at
-global route. On the routed database the margin is 16 ps. The ECO routes the
-signal nets again after its repair, the changed nets from an incremental
-global route and the others along their own guides, and it keeps the wires of
-every clock net whose pins it did not change, so only the data side of a hold
-path moves. On run 22's routed top, repaired to 30 and to 15 ps, this route
-took at most 15.1 ps of hold at FF and 13.8 ps at SS from an endpoint that the
-repair had left under 100 ps.
+global route. On the routed database the margin is 18 ps. After its repair the
+ECO routes again, from an incremental global route, only the nets whose pins
+changed and the nets whose M1 or M2 wire or lower vias lie within 0.3 um of a
+new or changed cell. Every other net keeps its wires and patches, every clock
+net whose pins the ECO did not change among them, so only the data side of a
+hold path moves, mostly in the new nets that the repair reads as short. On
+run record 29's routed top, repaired to 16 ps, this route took at most 17.2 ps
+of hold at FF and 8.1 ps at SS from an endpoint that the repair had left under
+100 ps, and the margin is that loss rounded up. Repaired to 18 ps, the worst
+loss was 16.0 ps at FF (run record 31).
 OpenROAD's extraction rewrites every wire of the session's database and drops
 the detailed router's patch rectangles (its minimum-area patches), so no stage
 that writes a database extracts before it has written. The ECO reads the
 route's parasitics from an extraction in a session of its own, and it fails
-when its DEF holds no patch or a held clock net's patches changed.
+when its DEF holds no patch or a held net's wires or patches changed.
 The routed repair keeps 25 ps of setup slack. It places one
 round of delay cells, each only where the path's setup slack exceeds 4.5 times
 the cell's delay at FF plus those 25 ps, because a new cell's net has no

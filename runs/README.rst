@@ -390,6 +390,16 @@ and the fix.
      - 0
      - 2,863 um2 (cells)
      - 30_release_1_2
+   * - ECO routes only the changed nets, margin 18 ps, by hand at 6 threads
+     - top
+     - sign-off of the top: PASS (29, no lock in the scratch folder)
+     - +56.5 ps
+     - 0
+     - +17.2 ps
+     - 0
+     - 0
+     - 2,887 um2 (cells)
+     - 31_top_eco_changed_nets
 
 The pictures are ``rems_trig_final.png`` (the routed top of run record 29,
 whose databases run record 30 repeats digest for digest, drawn from its DEF

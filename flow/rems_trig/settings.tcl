@@ -110,12 +110,18 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set routed_clock_balance 0
 
 # Hold margin of the repair on the routed database (ps)
-# The ECO keeps the wires of every clock net that kept its pins, so after its repair only the data side of a hold
-# path moves, in the new nets that the repair reads as short and in the signal nets routed again. On run 22's
-# routed top, repaired to 30 and to 15 ps, the route took at most 15.1 ps of hold at FF and 13.8 ps at SS from an
-# endpoint that the repair had left under 100 ps (run record 23). A fresh route, which also moved the capture
-# clocks, took 24.7 ps on the third pass's top.
-set routed_hold_margin 16
+# The ECO routes again only the changed nets and those over changed cells, and holds every other net's wires, so
+# after its repair only the data side of a hold path moves, mostly in the new nets that the repair reads as short.
+# On run record 29's routed top, repaired to 16 ps, that route took at most 17.2 ps of hold at FF and 8.1 ps at SS
+# from an endpoint that the repair had left under 100 ps (run record 31). The margin is that loss rounded up.
+set routed_hold_margin 18
+
+# Reach of a new or changed cell in the routed ECO (um)
+# The ECO routes a net again when its M1 or M2 wire or a via from M1 to M3 lies this close to a new or changed
+# cell, and holds the wires of every other net whose pins it did not change. 0.3 um covers M2's end-of-line
+# keep-out and two of its tracks either side of a cell. With no reach, 10 violations between new nets and held
+# wires, most on M2, stayed from the router's fourth pass on (run record 31).
+set routed_eco_reach 0.3
 
 # Delay cells for short paths, with their delay at the fast corner and a light load (ps)
 set short_path_cells {HB1xp67_ASAP7_75t_L 12 HB2xp67_ASAP7_75t_L 18 HB3xp67_ASAP7_75t_L 25 HB4xp67_ASAP7_75t_L 32}
@@ -137,8 +143,9 @@ set routed_short_path_setup_factor 4.5
 set routed_setup_guard 25
 
 # Slew margin of design repair on the routed database (%)
-# The ECO routes every signal net again, which took a tile output's net to the neighbour exchange from 253.6 ps of
-# slew at SS to 323.6 ps on the clean build of 5877355 (run record 17), so nets over 224 ps are buffered there.
+# A route of every signal net took a tile output's net to the neighbour exchange from 253.6 ps of slew at SS to
+# 323.6 ps on the clean build of 5877355 (run record 17), so nets over 224 ps are buffered there. The ECO now routes
+# only changed nets again, but a new net is still read as short until it is routed.
 set routed_slew_margin 30
 
 # Vt swap on the routed database (ps)

@@ -74,7 +74,7 @@ proc def_patches {def_file} {
 
 # Check the patches that the ECO's route left
 # Every routed net of the route stage's DEF had patches, so a DEF without any is a route that lost them. Each
-# clock net that the route held keeps the patches that it had.
+# net that the route held keeps the patches that it had.
 proc check_patches {before_def after_def} {
   global eco_held_names
   set before [def_patches $before_def]
@@ -98,13 +98,13 @@ proc check_patches {before_def after_def} {
       lappend moved $name
     }
   }
-  puts [format "eco patches: %d in the route's nets, %d after the ECO; %d on the held clock nets, %d nets changed" \
+  puts [format "eco patches: %d in the route's nets, %d after the ECO; %d on the held nets, %d nets changed" \
     $count_before $count_after $held [llength $moved]]
   if {$count_after == 0} {
     error "the ECO's route left no patch rectangle in $after_def"
   }
   if {[llength $moved] > 0} {
-    error "the patches of [llength $moved] held clock nets changed: [lrange $moved 0 9]"
+    error "the patches of [llength $moved] held nets changed: [lrange $moved 0 9]"
   }
 }
 
@@ -247,13 +247,45 @@ proc release_wires {nets} {
   }
 }
 
-# Route the signal nets again, and keep every clock net that kept its pins as it is
-# The changed nets take their new global routes and the others their own guides. A detailed route that kept the
-# other signal wires too (routing only the nets without a wire) left 724,044 violations after its first pass on
-# run 22's top, broke the connectivity of 1,468 nets that it had not routed (checkConnectivity break, pin not
-# visited), and then crashed (signal 11). The stage fails if any clock net that kept its pins has other wires.
+# Tell whether a wire shape lies over a new or changed cell
+# bins holds the cells' boxes, grown by the reach, in squares of bin database units.
+proc over_changed_cell {shape bins bin} {
+  if {[lindex $shape 0] eq "via"} {
+    if {[lindex $shape 1] ni {VIA12 VIA23}} {
+      return 0
+    }
+    lassign $shape - - x_low y_low
+    set x_high $x_low
+    set y_high $y_low
+  } elseif {[lindex $shape 0] in {M1 M2}} {
+    lassign $shape - x_low y_low x_high y_high
+  } else {
+    return 0
+  }
+  for {set i [expr {$x_low / $bin}]} {$i <= $x_high / $bin} {incr i} {
+    for {set j [expr {$y_low / $bin}]} {$j <= $y_high / $bin} {incr j} {
+      if {![dict exists $bins "$i,$j"]} {
+        continue
+      }
+      foreach cell [dict get $bins "$i,$j"] {
+        lassign $cell c_x_low c_y_low c_x_high c_y_high
+        if {$x_low <= $c_x_high && $x_high >= $c_x_low && $y_low <= $c_y_high && $y_high >= $c_y_low} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Route the changed nets again, and hold the wires of every other net
+# A net is routed again when its pins changed, or when its M1 or M2 wire or a via up to M3 lies within
+# routed_eco_reach of a new or changed cell. Every other net, each clock net that kept its pins too, lends its
+# wires to the special net of hold_wires, so that the router can neither rip them up nor read their pins again.
+# Kept as ordinary wires, they stopped the router on DRT-1231 once it ripped one up (run record 31). The stage
+# fails if a held net comes back with other wires.
 proc finish_incremental_route {drc_report} {
-  global build_dir eco_pins eco_clock_wires eco_held_names signal_layers clock_layers
+  global build_dir eco_pins eco_places eco_clock_wires eco_held_names signal_layers clock_layers routed_eco_reach
   set block [ord::get_db_block]
 
   set start [clock seconds]
@@ -268,9 +300,33 @@ proc finish_incremental_route {drc_report} {
     }
   }
 
+  # Bin the new and changed cells, each grown by the reach, in squares of 5 um
+  set reach [expr {int([ord::microns_to_dbu $routed_eco_reach])}]
+  set bin [expr {int([ord::microns_to_dbu 5])}]
+  set bins [dict create]
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $eco_places $name]
+        && [dict get $eco_places $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    incr changed_cells
+    set box [$inst getBBox]
+    set x_low [expr {[$box xMin] - $reach}]
+    set y_low [expr {[$box yMin] - $reach}]
+    set x_high [expr {[$box xMax] + $reach}]
+    set y_high [expr {[$box yMax] + $reach}]
+    for {set i [expr {$x_low / $bin}]} {$i <= $x_high / $bin} {incr i} {
+      for {set j [expr {$y_low / $bin}]} {$j <= $y_high / $bin} {incr j} {
+        dict lappend bins "$i,$j" [list $x_low $y_low $x_high $y_high]
+      }
+    }
+  }
+
   # Hold the clock nets that kept their pins
   set held {}
-  set held_names [dict create]
+  set held_shapes [dict create]
   set clock_changed 0
   dict for {name shapes} $eco_clock_wires {
     set net [$block findNet $name]
@@ -278,15 +334,33 @@ proc finish_incremental_route {drc_report} {
       incr clock_changed
     } elseif {[$net getWire] ne "NULL"} {
       lappend held $net
-      dict set held_names $name 1
+      dict set held_shapes $name [wire_shapes $net]
     }
   }
 
-  # Clear every other signal wire
+  # Hold every other net that kept its pins and keeps clear of the changed cells, and clear the rest
   set routed 0
+  set near 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $held_names [$net getName]]} {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $held_shapes $name]} {
       continue
+    }
+    if {![dict exists $changed $name] && [$net getWire] ne "NULL"} {
+      set shapes [wire_shapes $net]
+      set over 0
+      foreach shape $shapes {
+        if {[over_changed_cell $shape $bins $bin]} {
+          set over 1
+          break
+        }
+      }
+      if {!$over} {
+        lappend held $net
+        dict set held_shapes $name $shapes
+        continue
+      }
+      incr near
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -295,9 +369,11 @@ proc finish_incremental_route {drc_report} {
       incr routed
     }
   }
-  set eco_held_names [dict keys $held_names]
-  puts [format "eco route: %d nets changed pins (%d clock), %d nets to route, %d clock nets held" \
-    [dict size $changed] $clock_changed $routed [llength $held]]
+  set eco_held_names [dict keys $held_shapes]
+  puts [format "eco route: %d nets changed pins (%d clock), %d new or changed cells, %d nets over them" \
+    [dict size $changed] $clock_changed $changed_cells $near]
+  puts [format "eco route: %d nets to route, %d nets held (%d clock)" $routed [llength $held] \
+    [expr {[dict size $eco_clock_wires] - $clock_changed}]]
 
   hold_wires $held
   set start [clock seconds]
@@ -306,11 +382,10 @@ proc finish_incremental_route {drc_report} {
   set detailed_seconds [expr {[clock seconds] - $start}]
   release_wires $held
 
-  # Compare every clock net that kept its pins with its wires before the ECO
+  # Compare every held net with its wires before the route
   set moved {}
-  dict for {name shapes} $eco_clock_wires {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![dict exists $changed $name] && [wire_shapes $net] ne $shapes} {
+  dict for {name shapes} $held_shapes {
+    if {[wire_shapes [$block findNet $name]] ne $shapes} {
       lappend moved $name
     }
   }
@@ -319,9 +394,10 @@ proc finish_incremental_route {drc_report} {
   close $file
   puts [format "eco route: global route %d s, detailed route %d s, %d violations" \
     $global_seconds $detailed_seconds $violations]
-  puts [format "eco clock wires: %d of %d clock nets kept their pins, %d of them changed" \
-    [expr {[dict size $eco_clock_wires] - $clock_changed}] [dict size $eco_clock_wires] [llength $moved]]
+  puts [format "eco held wires: %d of %d clock nets kept their pins; %d nets held, %d of them changed" \
+    [expr {[dict size $eco_clock_wires] - $clock_changed}] [dict size $eco_clock_wires] [dict size $held_shapes] \
+    [llength $moved]]
   if {[llength $moved] > 0} {
-    error "the route changed the wires of [llength $moved] clock nets: [lrange $moved 0 9]"
+    error "the route changed the wires of [llength $moved] held nets: [lrange $moved 0 9]"
   }
 }

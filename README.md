@@ -32,6 +32,14 @@ shift through all sixteen chains and the bound on the coupling of the top's
 M6 over the tiles (setup inside the tile +21.3 ps at SS). Clean builds of one
 commit give identical stage databases (runs 15 and 17, run records 29 and 30).
 
+Main has moved past release 1.2 in its routed ECO, which now routes again only
+the nets whose pins changed and the nets over new or changed cells, holds the
+wires and patches of every other net, and repairs hold to 18 ps, the largest
+loss that this route was measured to take, rounded up (run record 31). On
+release 1.2's routed top it routed 3,897 nets and held 16,795 unchanged, and
+the final top passed the top's sign-off with setup +56.5 ps at SS and hold
++17.2 ps at FF, with 1,164 delay cells from the ECO. It is not released yet.
+
 What stays open is listed under Open items, and `signoff/pending` holds no
 row.
 
@@ -146,18 +154,19 @@ These are open:
 
 - The ECO of release 1.2 keeps the wires of every clock net whose pins it
   did not change, but routes every signal net again in detail, along its
-  guides. A detailed route of the changed nets alone, on run 22's routed top,
-  left 724,044 violations after its first pass, broke the connectivity of
-  1,468 nets that it had not routed and crashed (run record 23). The ECO's
-  slew repair may resize a cell on a clock net, whose wires are then routed
-  again (one net in run record 27).
+  guides. Main's ECO routes only the changed nets and those over changed
+  cells (run record 31), and has not been through a clean `make signoff`. Its
+  detailed route takes as long as before, because the router's first pass
+  works through the whole die. The ECO's slew repair may resize a cell on a
+  clock net, whose wires are then routed again (one net in run record 27).
 - The ECO moves its new hold cells to the centre of their loads before
   legalizing them, and legalization put the same 32 to 39 cells back in each
   of the 8 passes (run records 26, 27, 29 and 30), so the step does not
   converge. It is kept only for the cells that it does move.
 - The ECO's route took up to 16.4 ps of hold at FF from an endpoint that
   the repair had left under 100 ps (run record 30, the output `sym_data[23]`,
-  which kept 68.1 ps), 0.4 ps more than the routed hold margin of 16 ps.
+  which kept 68.1 ps), 0.4 ps more than release 1.2's routed hold margin of
+  16 ps. Main's margin is 18 ps (run record 31).
 - The coupling between the top's M6 and the tile's M5 is bounded, not
   extracted. The bound adds every crossing to the tile's late paths at a
   Miller factor of 2 and passes (setup inside the tile +21.3 ps at SS, run
