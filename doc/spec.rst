@@ -610,7 +610,9 @@ the cell's delay at FF plus those 25 ps, because a new cell's net has no
 extracted parasitics until the route and reads as short. For the same reason
 each new hold cell of the routed repair moves to the centre of its loads
 before the route, so that it drives a short net and the original driver keeps
-its wire.
+its wire. A cell whose loads share a placement group joins that group first,
+because an exclusive region such as the input stage's keeps out every cell of
+another group (run record 32).
 
 Cells are LVT, and SLVT is used only where timing needs it (the FFE sum stage
 first). The top takes SLVT only in a swap on its routed database, where the

@@ -400,6 +400,16 @@ and the fix.
      - 0
      - 2,887 um2 (cells)
      - 31_top_eco_changed_nets
+   * - ECO's hold cells in their loads' placement group, by hand at 6 threads
+     - top
+     - sign-off of the top: PASS (29, no lock in the scratch folder)
+     - +57.7 ps
+     - 0
+     - +16.2 ps
+     - 0
+     - 0
+     - 2,887 um2 (cells)
+     - 32_top_eco_hold_cell_groups
 
 The pictures are ``rems_trig_final.png`` (the routed top of run record 29,
 whose databases run record 30 repeats digest for digest, drawn from its DEF

@@ -99,6 +99,7 @@ legalize_changed_cells
 # short net, and the original driver keeps the wire that it drove before the repair. A chain of new cells moves
 # one cell a pass.
 set hold_cell_reach 10
+set grouped 0
 for {set pass 1} {$pass <= 8} {incr pass} {
   set moved 0
   foreach inst [$block getInsts] {
@@ -107,14 +108,26 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     }
     lassign [$inst getLocation] x y
     set loads {}
+    set groups {}
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {[$iterm getInst] ne $inst} {
         lappend loads [lrange [$iterm getAvgXY] 1 2]
+        lappend groups [[$iterm getInst] getGroup]
       }
     }
     if {[llength $loads] == 0} {
       continue
     }
+
+    # Put the cell in its loads' placement group
+    # The input stage's region is exclusive, so legalization put a new cell of no group back outside its edge,
+    # 10 to 14 um from registers inside it, in every pass (run record 32).
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1 && $groups ne "NULL" && [$inst getGroup] eq "NULL"} {
+      $groups addInst $inst
+      incr grouped
+    }
+
     set sum_x 0
     set sum_y 0
     foreach load $loads {
@@ -129,7 +142,7 @@ for {set pass 1} {$pass <= 8} {incr pass} {
       incr moved
     }
   }
-  puts "Hold cells moved beside their loads, pass $pass: $moved"
+  puts "Hold cells moved beside their loads, pass $pass: $moved, $grouped put in their loads' group"
   if {$moved == 0} {
     break
   }

@@ -38,7 +38,9 @@ wires and patches of every other net, and repairs hold to 18 ps, the largest
 loss that this route was measured to take, rounded up (run record 31). On
 release 1.2's routed top it routed 3,897 nets and held 16,795 unchanged, and
 the final top passed the top's sign-off with setup +56.5 ps at SS and hold
-+17.2 ps at FF, with 1,164 delay cells from the ECO. It is not released yet.
++17.2 ps at FF, with 1,164 delay cells from the ECO. The ECO's new hold cells
+now also join their loads' placement group, so that their move to the loads
+converges (run record 32). Neither change is released yet.
 
 What stays open is listed under Open items, and `signoff/pending` holds no
 row.
@@ -159,14 +161,19 @@ These are open:
   detailed route takes as long as before, because the router's first pass
   works through the whole die. The ECO's slew repair may resize a cell on a
   clock net, whose wires are then routed again (one net in run record 27).
-- The ECO moves its new hold cells to the centre of their loads before
-  legalizing them, and legalization put the same 32 to 39 cells back in each
-  of the 8 passes (run records 26, 27, 29 and 30), so the step does not
-  converge. It is kept only for the cells that it does move.
+- The ECO of release 1.2 moves its new hold cells to the centre of their
+  loads before legalizing them, and legalization put the same 32 to 43 cells
+  back in each of the 8 passes (run records 26 to 31). Their loads are
+  registers in the input stage's exclusive placement region, which kept out
+  the new cells of no group. On main a new cell joins its loads' group first,
+  and the move converges in its second pass (run record 32); this has not
+  been through a clean `make signoff`.
 - The ECO's route took up to 16.4 ps of hold at FF from an endpoint that
   the repair had left under 100 ps (run record 30, the output `sym_data[23]`,
   which kept 68.1 ps), 0.4 ps more than release 1.2's routed hold margin of
-  16 ps. Main's margin is 18 ps (run record 31).
+  16 ps. Main's margin is 18 ps (run record 31), and main's ECO with the
+  hold cells in their loads' groups took 18.3 ps at the same output, which
+  kept 66.3 ps (run record 32).
 - The coupling between the top's M6 and the tile's M5 is bounded, not
   extracted. The bound adds every crossing to the tile's late paths at a
   Miller factor of 2 and passes (setup inside the tile +21.3 ps at SS, run
