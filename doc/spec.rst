@@ -598,7 +598,9 @@ hold path moves, mostly in the new nets that the repair reads as short. On
 run record 29's routed top, repaired to 16 ps, this route took at most 17.2 ps
 of hold at FF and 8.1 ps at SS from an endpoint that the repair had left under
 100 ps, and the margin is that loss rounded up. Repaired to 18 ps, the worst
-loss was 16.0 ps at FF (run record 31).
+loss was 16.0 ps at FF (run record 31), and 18.3 ps once the hold cells
+joined their loads' groups (run records 32 and 33), at the output
+``sym_data[23]``, which kept 66.3 ps; no other endpoint lost 10 ps.
 OpenROAD's extraction rewrites every wire of the session's database and drops
 the detailed router's patch rectangles (its minimum-area patches), so no stage
 that writes a database extracts before it has written. The ECO reads the

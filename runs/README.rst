@@ -410,13 +410,22 @@ and the fix.
      - 0
      - 2,887 um2 (cells)
      - 32_top_eco_hold_cell_groups
+   * - Release 1.3: make signoff of 4d6b5d9 on an empty build folder
+     - both
+     - sign-off: PASS at both levels, 25 of 25 steps; ``--release`` PASS at both levels
+     - +57.7 ps
+     - 0
+     - +16.2 ps
+     - 0
+     - 0
+     - 2,887 um2 (cells)
+     - 33_release_1_3
 
-The pictures are ``rems_trig_final.png`` (the routed top of run record 29,
-whose databases run record 30 repeats digest for digest, drawn from its DEF
-by ``flow/scripts/picture.py`` with the tile's abstract),
-``rems_trig_clock.png`` (the clock nets of run record 29's routed top, drawn by
-``flow/scripts/picture_clock.py``: M6 red, M7 yellow, M4 and M5 blue, M2 and
-M3 green), ``rems_trig_clock_run22.png`` (the same for run 22's tree),
+The pictures are ``rems_trig_final.png`` (the final top of run record 33,
+release 1.3, drawn from its DEF by ``flow/scripts/picture.py`` with the
+tile's abstract), ``rems_trig_clock.png`` (the clock nets of run record 33's
+final top, drawn by ``flow/scripts/picture_clock.py``: M6 red, M7 yellow, M4
+and M5 blue, M2 and M3 green), ``rems_trig_clock_run22.png`` (the same for run 22's tree),
 ``rems_tile_final.png`` (the routed tile),
 ``rems_trig_cts.png`` (the top after its clock tree),
 ``rems_tile_global_route.png`` (the tile after global route) and

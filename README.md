@@ -11,41 +11,34 @@ twelve identical tiles (`rems_tile`, two symbol positions each) and a top
 
 ![Routed top: two rows of six tiles, the spine between them, the west and east zones](runs/rems_trig_final.png)
 
-Release 1.2 (design and flow of commit 0bec8b2, built at commit 1fe9180, run
-record 30) is the signed-off design. `make signoff` on an empty build folder
+Release 1.3 (design and flow of commit 4d6b5d9, built at that commit, run
+record 33) is the signed-off design. `make signoff` on an empty build folder
 gave `SIGNOFF PASS rems_tile` and `SIGNOFF PASS rems_trig`, every one of its
 25 steps passed, and `signoff run --release` passed at both levels on that
 build's databases. The top's clock is a trunk drawn from the floorplan: a
 binary tree of BUFx16f from the centre of the spine, on wide M6 and M7, with
 eight taps at the same depth and wire length, and local trees under the taps
 (Rems-TRIG specification, section Clocks, modes and corners). The tiles'
-clock pins lie within 5.8 ps of each other at SS, 306.0 ps after the port, and
-the port registers within 14.4 ps of their mean at SS, 12.6 ps at TT and 11.8
-ps at FF. The routed ECO keeps every clock wire and the router's patches. The
-tile has setup +40.6 ps at SS and hold +13.3 ps at FF, the top setup +55.7 ps
-and hold +15.2 ps, with no router violation and DRC and LVS clean at both
-levels. The top holds 2,771 delay cells (5,647 in release 1.1) in 2,863 um2 of
-cells at 134.55 mW with every tile (3,133.5 um2 and 136.4 mW). Beside the
-sign-off, on the same build, flat timing of both netlists passed (setup +40.6
-ps at SS, hold +13.3 ps at FF), as did the design figures, the top's scan
-shift through all sixteen chains and the bound on the coupling of the top's
-M6 over the tiles (setup inside the tile +21.3 ps at SS). Clean builds of one
-commit give identical stage databases (runs 15 and 17, run records 29 and 30).
-
-Main has moved past release 1.2 in its routed ECO, which now routes again only
-the nets whose pins changed and the nets over new or changed cells, holds the
-wires and patches of every other net, and repairs hold to 18 ps, the largest
-loss that this route was measured to take, rounded up (run record 31). On
-release 1.2's routed top it routed 3,897 nets and held 16,795 unchanged, and
-the final top passed the top's sign-off with setup +56.5 ps at SS and hold
-+17.2 ps at FF, with 1,164 delay cells from the ECO. The ECO's new hold cells
-now also join their loads' placement group, so that their move to the loads
-converges (run record 32). Neither change is released yet.
+clock pins lie within 4.9 ps of each other at SS, 307.7 ps after the port, and
+the port registers within 14.2 ps of their mean at SS, 11.2 ps at TT and 10.5
+ps at FF. The routed ECO routes again only the 4,214 nets whose pins changed
+or that lie over new or changed cells, and keeps the wires and patches of the
+other 16,478 nets, every clock net among them. The tile has setup +40.6 ps at
+SS and hold +13.3 ps at FF, the top setup +57.7 ps and hold +16.2 ps, with no
+router violation and DRC and LVS clean at both levels. The top holds 3,184
+delay cells (5,647 in release 1.1) in 2,887 um2 of cells at 134.61 mW with
+every tile (3,133.5 um2 and 136.4 mW). Beside the sign-off, on the same build,
+flat timing of both netlists passed (setup +40.6 ps at SS, hold +13.3 ps at
+FF), as did the design figures, the top's scan shift through all sixteen
+chains and the bound on the coupling of the top's M6 over the tiles (setup
+inside the tile +21.3 ps at SS). Clean builds of one commit give identical
+stage databases (runs 15 and 17, run records 29 and 30), and release 1.3's
+tile and its top up to the route are release 1.2's, digest for digest.
 
 What stays open is listed under Open items, and `signoff/pending` holds no
 row.
 
-![Clock nets of the routed top of run record 29: the trunk on M6 (red) and M7 (yellow) along the spine, the local trees of the end zones on M4 and M5 (blue) and M2 and M3 (green)](runs/rems_trig_clock.png)
+![Clock nets of the final top of run record 33 (release 1.3): the trunk on M6 (red) and M7 (yellow) along the spine, the local trees of the end zones on M4 and M5 (blue) and M2 and M3 (green)](runs/rems_trig_clock.png)
 
 ## Releases
 
@@ -58,6 +51,16 @@ The repository holds no tags, so a release is named by its commit.
 | 1.0 | 2c4cce2 | 7bee67a | run 20 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.1 | af50db9 | c0fdc92 | run 22 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.2 | 0bec8b2 | 1fe9180 | run record 30 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
+| 1.3 | 4d6b5d9 | 4d6b5d9 | run record 33 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
+
+Release 1.3 changes only the top's routed ECO: it routes again only the nets
+whose pins changed and the nets over new or changed cells, holds every other
+net's wires and patches, repairs hold to 18 ps (run record 31), and puts each
+new hold cell in its loads' placement group (run record 32). Its build (run
+record 33) was started on an empty build folder at commit 4d6b5d9 with no pull
+in between; a later commit adds only its record, the documents' figures and
+the recorded sign-off figures of the top. The tile and the top up to the
+route are release 1.2's, digest for digest.
 
 Release 1.2 gives the top a clock trunk drawn from the floorplan in place of
 the tree builder's tree, and an ECO that keeps the clock wires, so that its
@@ -81,34 +84,34 @@ a review or a failing test.
 
 ## Targets and results
 
-The figures are release 1.2's (run record 30, commit 1fe9180), but where a row
+The figures are release 1.3's (run record 33, commit 4d6b5d9), but where a row
 names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tiles' clock pins (trunk) | within 10 ps of each other at SS | 300.2 to 306.0 ps, spread 5.8 ps | run record 30 |
-| Insertion at the tiles' pins (trunk) | at most 350 ps at SS | 306.0 ps (release 1.1's tree: 513.4 ps) | run record 30 |
-| Port registers (trunk) | within 20 ps of their mean at every corner | -14.0 to +14.4 ps at SS, -11.8 to +12.6 at TT, -10.6 to +11.8 at FF, by `report_top.tcl` | run record 30 |
-| ECO's delay cells and hold buffers | at most half of run 22's 2,830 and about 600 | 754 delay cells and 3 hold buffers | run record 30 |
-| Delay cells in the final top | (run 22: 5,647) | 2,771 (HB1 to HB4, by `power_groups.py`), 0.60 mW against 1.21 | run record 30 |
-| Top's cell area and power | below run 22's 3,133.5 um2 and 136.4 mW | 2,863 um2 and 134.55 mW (sign-off) | run record 30 |
-| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +40.6 ps, top +55.7 ps at sign-off | run record 30 |
-| Hold at SS and FF | 8 ps uncertainty | tile +13.3 ps, top +15.2 ps at sign-off (FF) | run record 30 |
-| Port skew | port registers within 5% of the period (45.2 ps) of the mean | tile 7.9 ps, top 13.5 ps | run record 30 |
+| Tiles' clock pins (trunk) | within 10 ps of each other at SS | 302.8 to 307.7 ps, spread 4.9 ps | run record 33 |
+| Insertion at the tiles' pins (trunk) | at most 350 ps at SS | 307.7 ps (release 1.1's tree: 513.4 ps) | run record 33 |
+| Port registers (trunk) | within 20 ps of their mean at every corner | -12.8 to +14.2 ps at SS, -10.9 to +11.2 at TT, -9.8 to +10.5 at FF, by `report_top.tcl` | run record 33 |
+| ECO's delay cells and hold buffers | at most half of run 22's 2,830 and about 600 | 1,164 delay cells and 6 hold buffers (release 1.2: 754 and 3, at a routed hold margin of 16 ps) | run record 33 |
+| Delay cells in the final top | (run 22: 5,647) | 3,184 (HB1 to HB4, by `power_groups.py`), 0.68 mW against 1.21 | run record 33 |
+| Top's cell area and power | below run 22's 3,133.5 um2 and 136.4 mW | 2,887 um2 and 134.61 mW (sign-off) | run record 33 |
+| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +40.6 ps, top +57.7 ps at sign-off | run record 33 |
+| Hold at SS and FF | 8 ps uncertainty | tile +13.3 ps, top +16.2 ps at sign-off (FF) | run record 33 |
+| Port skew | port registers within 5% of the period (45.2 ps) of the mean | tile 8.3 ps, top 13.8 ps (the tile's figure read 7.9 ps here in release 1.2's README, against 8.3 ps in run record 30's report) | run record 33 |
 | Throughput | 24 symbols per cycle, no stall | 24.0 (`workload` run) | bench in sign-off |
 | Pass-through bus | exactly two cycles, data unchanged | checked in every cycle of every run | bench |
-| SLVT share | at most 32% of cells | tile 2.5%, top 0.0% | run record 30 |
-| Tile utilization | 52% | 53.9% routed | run record 30 |
-| Tile die | at most 4,830 um2, about 1:1.5 | 56.43 x 83.70 um (4,723 um2), 1:1.48 | run record 30 |
-| Top die | at most 84,700 um2, about 2.5:1 | 463.70 x 180.36 um (83,633 um2), 2.57:1 | run record 30 |
+| SLVT share | at most 32% of cells | tile 2.5%, top 0.0% | run record 33 |
+| Tile utilization | 52% | 53.9% routed | run record 33 |
+| Tile die | at most 4,830 um2, about 1:1.5 | 56.43 x 83.70 um (4,723 um2), 1:1.48 | run record 33 |
+| Top die | at most 84,700 um2, about 2.5:1 | 463.70 x 180.36 um (83,633 um2), 2.57:1 | run record 33 |
 | Channels and spine | at most 12 um | channels 10.03 um, spine 11.88 um | run 07 (floorplan unchanged) |
-| Clock slew | 60 ps at TT | tile 16.6 ps, top 36.2 ps | run record 30 |
-| Routing | no overflow, no violation | both levels 0 overflow and 0 router violations; DRC and LVS pass at both levels | run record 30 |
-| Static drop | 3% (1% tile, 2% top) | tile 0.148%, top 1.346% (worst rail) | run record 30 |
-| Power | reported | tile 9.34 mW, top 134.55 mW with every tile | run record 30 |
+| Clock slew | 60 ps at TT | tile 16.6 ps, top 36.7 ps | run record 33 |
+| Routing | no overflow, no violation | both levels 0 overflow and 0 router violations; DRC and LVS pass at both levels | run record 33 |
+| Static drop | 3% (1% tile, 2% top) | tile 0.148%, top 1.346% (worst rail) | run record 33 |
+| Power | reported | tile 9.34 mW, top 134.61 mW with every tile | run record 33 |
 | Tile size | 25,000 cells planned | 18,785 cells routed; the plan is corrected, nothing added | runs 01, 22 |
 | Top size | 17,000 cells planned | 19,228 cells placed | run record 29 |
-| Mutants, coverage | 26 of 30 and 14 of 20 caught; 90% lines and branches | 30 of 30 and 20 of 20; 99.3% lines, 99.0% branches | doc/verification.rst |
+| Mutants, coverage | 26 of 30 and 14 of 20 caught; 90% lines and branches | 30 of 30 and 20 of 20; 99.3% lines, 99.0% branches | Rems-TRIG verification |
 
 ## Tools
 
@@ -151,33 +154,24 @@ folder and is never committed.
 
 ## Open items
 
-No sign-off item of release 1.2 is open, and `signoff/pending` holds no row.
+No sign-off item of release 1.3 is open, and `signoff/pending` holds no row.
 These are open:
 
-- The ECO of release 1.2 keeps the wires of every clock net whose pins it
-  did not change, but routes every signal net again in detail, along its
-  guides. Main's ECO routes only the changed nets and those over changed
-  cells (run record 31), and has not been through a clean `make signoff`. Its
-  detailed route takes as long as before, because the router's first pass
-  works through the whole die. The ECO's slew repair may resize a cell on a
-  clock net, whose wires are then routed again (one net in run record 27).
-- The ECO of release 1.2 moves its new hold cells to the centre of their
-  loads before legalizing them, and legalization put the same 32 to 43 cells
-  back in each of the 8 passes (run records 26 to 31). Their loads are
-  registers in the input stage's exclusive placement region, which kept out
-  the new cells of no group. On main a new cell joins its loads' group first,
-  and the move converges in its second pass (run record 32); this has not
-  been through a clean `make signoff`.
-- The ECO's route took up to 16.4 ps of hold at FF from an endpoint that
-  the repair had left under 100 ps (run record 30, the output `sym_data[23]`,
-  which kept 68.1 ps), 0.4 ps more than release 1.2's routed hold margin of
-  16 ps. Main's margin is 18 ps (run record 31), and main's ECO with the
-  hold cells in their loads' groups took 18.3 ps at the same output, which
-  kept 66.3 ps (run record 32).
+- The ECO's detailed route of the changed nets takes as long as release
+  1.2's route of every signal net (1,368 s against 1,357 s at 8 threads, run
+  record 33), because the router's first two passes work through the whole
+  die whatever the number of nets to route.
+- The ECO's slew repair may resize a cell on a clock net, whose wires are
+  then routed again (one net in run record 27; none in run record 33, where
+  all 325 clock nets kept their pins).
+- The ECO's route took 18.3 ps of hold at FF at the output `sym_data[23]`,
+  0.3 ps more than the routed hold margin of 18 ps; that endpoint kept 66.3
+  ps, and no other endpoint lost 10 ps (run records 32 and 33). In release
+  1.2 the same output lost 16.4 ps at a margin of 16 ps (run record 30).
 - The coupling between the top's M6 and the tile's M5 is bounded, not
   extracted. The bound adds every crossing to the tile's late paths at a
   Miller factor of 2 and passes (setup inside the tile +21.3 ps at SS, run
-  record 30). It leaves out M7 through gaps in M6 and the top's own M6 nets
+  record 33). It leaves out M7 through gaps in M6 and the top's own M6 nets
   (Rems-TRIG verification, section Coupling over the tiles).
 - The tile's views are within 1.5 ps of flat timing where they bind, but
   still kinder by that much on the two paths compared (setup at SS into
@@ -192,6 +186,6 @@ These are open:
 
 ## Documents
 
-`doc/spec.rst` (specification), `doc/interface.rst` (ports and registers),
-`doc/verification.rst`, `doc/integration.rst`, `doc/design_review.rst` and
-`runs/README.rst` (run table and records).
+Rems-TRIG specification, Rems-TRIG interface (ports and registers), Rems-TRIG
+verification, Rems-TRIG integration notes and Rems-TRIG design review are in
+`doc/`; Rems-TRIG runs (the run table and the records) is in `runs/`.
