@@ -600,7 +600,11 @@ of hold at FF and 8.1 ps at SS from an endpoint that the repair had left under
 100 ps, and the margin is that loss rounded up. Repaired to 18 ps, the worst
 loss was 16.0 ps at FF (run record 31), and 18.3 ps once the hold cells
 joined their loads' groups (run records 32 and 33), at the output
-``sym_data[23]``, which kept 66.3 ps; no other endpoint lost 10 ps.
+``sym_data[23]``, which kept 66.3 ps; no other endpoint lost 10 ps. The
+endpoints that the margin guards lose far less: those that the repair left
+under 20 ps lost at most 3.0 ps, and those under 30 ps at most 5.2 ps, so
+every endpoint kept at least 16.2 ps (run record 34). The ECO's log gives
+these two figures for each build.
 OpenROAD's extraction rewrites every wire of the session's database and drops
 the detailed router's patch rectangles (its minimum-area patches), so no stage
 that writes a database extracts before it has written. The ECO reads the

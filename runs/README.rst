@@ -420,6 +420,16 @@ and the fix.
      - 0
      - 2,887 um2 (cells)
      - 33_release_1_3
+   * - ECO's hold loss near the margin, ECO stage alone on release 1.3's route
+     - top
+     - eco (digest equal to release 1.3's)
+     - +57.7 ps
+     - 0
+     - +16.2 ps
+     - 0
+     - 0
+     - 2,887 um2 (cells)
+     - 34_top_eco_hold_loss_near_margin
 
 The pictures are ``rems_trig_final.png`` (the final top of run record 33,
 release 1.3, drawn from its DEF by ``flow/scripts/picture.py`` with the

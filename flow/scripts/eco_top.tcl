@@ -192,6 +192,27 @@ foreach {corner kind} {ss max ss min ff min} {
   puts [format "eco route change, %s at %s: %d endpoints, worst loss %.1f ps (%s, %+.1f to %+.1f ps), %d lose over 10 ps, 1%% over %.1f ps" \
     [expr {$kind eq "max" ? "setup" : "hold"}] $corner $count $loss $endpoint $slack $after $over \
     [lindex $losses [expr {$count / 100}] 0]]
+  # The margin guards the endpoints that the repair left near it: give the route's loss on those apart, by how
+  # far above the hold margin the repair left them
+  if {$kind eq "min"} {
+    foreach reach {2 12} {
+      set near {}
+      foreach entry $losses {
+        if {[lindex $entry 2] < $hold_margin + $reach} {
+          lappend near $entry
+        }
+      }
+      if {[llength $near] == 0} {
+        puts [format "eco route change, hold at %s, repaired under %.1f ps: 0 endpoints" $corner [expr {$hold_margin + $reach}]]
+        continue
+      }
+      set kept [lindex [lsort -real -increasing -index 3 $near] 0]
+      lassign [lindex $near 0] loss endpoint slack after
+      puts [format "eco route change, hold at %s, repaired under %.1f ps: %d endpoints, worst loss %.1f ps (%s, %+.1f to %+.1f ps), least kept %+.1f ps (%s)" \
+        $corner [expr {$hold_margin + $reach}] [llength $near] $loss $endpoint $slack $after \
+        [lindex $kept 3] [lindex $kept 1]]
+    }
+  }
 }
 
 puts [format "eco time: %d s" [expr {[clock seconds] - $stage_start}]]

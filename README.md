@@ -35,6 +35,11 @@ inside the tile +21.3 ps at SS). Clean builds of one commit give identical
 stage databases (runs 15 and 17, run records 29 and 30), and release 1.3's
 tile and its top up to the route are release 1.2's, digest for digest.
 
+Main differs from release 1.3 only in two report lines of the top's ECO,
+which give the route's hold loss at the endpoints near the margin; the ECO
+stage run with them on release 1.3's routed top wrote release 1.3's database,
+digest for digest (run record 34).
+
 What stays open is listed under Open items, and `signoff/pending` holds no
 row.
 
@@ -165,9 +170,12 @@ These are open:
   then routed again (one net in run record 27; none in run record 33, where
   all 325 clock nets kept their pins).
 - The ECO's route took 18.3 ps of hold at FF at the output `sym_data[23]`,
-  0.3 ps more than the routed hold margin of 18 ps; that endpoint kept 66.3
-  ps, and no other endpoint lost 10 ps (run records 32 and 33). In release
-  1.2 the same output lost 16.4 ps at a margin of 16 ps (run record 30).
+  0.3 ps more than the routed hold margin of 18 ps; that endpoint had 84.5
+  ps before the route and kept 66.3 ps (run records 32 and 33). From the
+  endpoints that the margin guards the route took far less: at most 3.0 ps
+  from those that the repair left under 20 ps, and 5.2 ps from those under
+  30 ps (run record 34). The margin is therefore larger than the route
+  needs; a margin near 10 ps, with fewer delay cells, was not tried.
 - The coupling between the top's M6 and the tile's M5 is bounded, not
   extracted. The bound adds every crossing to the tile's late paths at a
   Miller factor of 2 and passes (setup inside the tile +21.3 ps at SS, run
