@@ -430,6 +430,16 @@ and the fix.
      - 0
      - 2,887 um2 (cells)
      - 34_top_eco_hold_loss_near_margin
+   * - Trial: ECO at a routed hold margin of 10 ps, by hand on release 1.3's route
+     - top
+     - sign-off of the top: every design check passes, record fails (area 65 um2 below release 1.3's)
+     - +72.9 ps
+     - 0
+     - +9.7 ps
+     - 0
+     - 0
+     - 2,822 um2 (cells)
+     - 35_top_eco_margin_ten_trial
 
 The pictures are ``rems_trig_final.png`` (the final top of run record 33,
 release 1.3, drawn from its DEF by ``flow/scripts/picture.py`` with the

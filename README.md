@@ -175,7 +175,12 @@ These are open:
   endpoints that the margin guards the route took far less: at most 3.0 ps
   from those that the repair left under 20 ps, and 5.2 ps from those under
   30 ps (run record 34). The margin is therefore larger than the route
-  needs; a margin near 10 ps, with fewer delay cells, was not tried.
+  needs. A trial at 10 ps on release 1.3's routed top (run record 35) placed
+  53 delay cells in place of 1,164, took 1.7 ps at most near the margin, and
+  left hold +9.7 ps and setup +72.9 ps at sign-off in 2,822 um2 and 134.44
+  mW; every design check of the top's sign-off passed and the record check
+  failed on the changed area, as it must. Main keeps 18 ps until a clean
+  build and `--release` at both levels can take the smaller margin.
 - The coupling between the top's M6 and the tile's M5 is bounded, not
   extracted. The bound adds every crossing to the tile's late paths at a
   Miller factor of 2 and passes (setup inside the tile +21.3 ps at SS, run
