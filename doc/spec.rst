@@ -589,22 +589,25 @@ registers against the tiles' registers and the spread of the port registers,
 at every corner, and each run record quotes them.
 
 Hold is repaired to 8 ps beyond the 8 ps uncertainty after the tree and at
-global route. On the routed database the margin is 18 ps. After its repair the
+global route. On the routed database the margin is 10 ps. After its repair the
 ECO routes again, from an incremental global route, only the nets whose pins
 changed and the nets whose M1 or M2 wire or lower vias lie within 0.3 um of a
 new or changed cell. Every other net keeps its wires and patches, every clock
 net whose pins the ECO did not change among them, so only the data side of a
-hold path moves, mostly in the new nets that the repair reads as short. On
-run record 29's routed top, repaired to 16 ps, this route took at most 17.2 ps
-of hold at FF and 8.1 ps at SS from an endpoint that the repair had left under
-100 ps, and the margin is that loss rounded up. Repaired to 18 ps, the worst
-loss was 16.0 ps at FF (run record 31), and 18.3 ps once the hold cells
-joined their loads' groups (run records 32 and 33), at the output
-``sym_data[23]``, which kept 66.3 ps; no other endpoint lost 10 ps. The
-endpoints that the margin guards lose far less: those that the repair left
-under 20 ps lost at most 3.0 ps, and those under 30 ps at most 5.2 ps, so
-every endpoint kept at least 16.2 ps (run record 34). The ECO's log gives
-these two figures for each build.
+hold path moves, mostly in the new nets that the repair reads as short. The
+repair leaves every clock net's driver as it is, since a resized driver
+changes its pins and its net would be routed again (one net in run record
+27). The margin guards the endpoints that the repair leaves near it. Repaired
+to 18 ps on release 1.3's routed top, those left under 20 ps lost at most
+3.0 ps at FF and those under 30 ps at most 5.2 ps (run record 34); repaired
+to 10 ps on the same top, those under 12 ps lost at most 1.7 ps and those
+under 22 ps at most 2.4 ps, and every endpoint kept +9.7 ps (run record 35).
+The margin is the +5 ps of hold that a release keeps at FF plus twice the
+larger loss at 10 ps, rounded up. Endpoints far above the margin can lose
+more: the output ``sym_data[23]`` lost 18.3 ps at 18 ps (from +84.5 ps) and
+20.1 ps at 10 ps; one other endpoint lost over 10 ps at 10 ps, none at 18 ps.
+The ECO's log gives
+these figures for each build.
 OpenROAD's extraction rewrites every wire of the session's database and drops
 the detailed router's patch rectangles (its minimum-area patches), so no stage
 that writes a database extracts before it has written. The ECO reads the

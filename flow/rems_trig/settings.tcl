@@ -112,9 +112,11 @@ set routed_clock_balance 0
 # Hold margin of the repair on the routed database (ps)
 # The ECO routes again only the changed nets and those over changed cells, and holds every other net's wires, so
 # after its repair only the data side of a hold path moves, mostly in the new nets that the repair reads as short.
-# On run record 29's routed top, repaired to 16 ps, that route took at most 17.2 ps of hold at FF and 8.1 ps at SS
-# from an endpoint that the repair had left under 100 ps (run record 31). The margin is that loss rounded up.
-set routed_hold_margin 18
+# Repaired to 10 ps on release 1.3's routed top, the route took at most 1.7 ps of hold at FF from the endpoints
+# left within 2 ps of the margin and 2.4 ps from those within 12 ps, and every endpoint kept +9.7 ps (run record
+# 35); at 18 ps the same losses were 3.0 and 5.2 ps (run record 34). The margin is the +5 ps that a release keeps
+# at FF plus twice the larger loss at 10 ps, rounded up.
+set routed_hold_margin 10
 
 # Reach of a new or changed cell in the routed ECO (um)
 # The ECO routes a net again when its M1 or M2 wire or a via from M1 to M3 lies this close to a new or changed

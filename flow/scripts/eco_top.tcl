@@ -83,6 +83,26 @@ set old_cells [dict create]
 foreach inst [$block getInsts] {
   dict set old_cells [$inst getName] 1
 }
+
+# Keep the clock drivers as they are
+# The route holds each clock net whose pins stay. A clock driver resized by the slew repair changes its pins, and
+# its net was routed again (one net in run record 27), so the repair leaves every clock driver alone.
+set clock_drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+      lappend clock_drivers [$iterm getInst]
+    }
+  }
+}
+foreach inst $clock_drivers {
+  $inst setDoNotTouch 1
+}
+puts "Clock drivers kept from the repair: [llength $clock_drivers]"
+
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
@@ -90,6 +110,9 @@ delay_short_paths $hold_margin $short_path_cells $routed_short_path_rounds extra
   $routed_short_path_setup_factor
 repair_timing -hold -hold_margin $hold_margin -setup_margin $routed_setup_guard
 set_dont_use [get_lib_cells $hold_cells]
+foreach inst $clock_drivers {
+  $inst setDoNotTouch 0
+}
 legalize_changed_cells
 
 # Move the new hold cells to the centre of their loads
