@@ -35,10 +35,16 @@ inside the tile +21.3 ps at SS). Clean builds of one commit give identical
 stage databases (runs 15 and 17, run records 29 and 30), and release 1.3's
 tile and its top up to the route are release 1.2's, digest for digest.
 
-Main differs from release 1.3 only in two report lines of the top's ECO,
-which give the route's hold loss at the endpoints near the margin; the ECO
+Main differs from release 1.3 in the top's routed ECO alone. Two report
+lines give the route's hold loss at the endpoints near the margin; the ECO
 stage run with them on release 1.3's routed top wrote release 1.3's database,
-digest for digest (run record 34).
+digest for digest (run record 34). Commit 41b13ab lowers the routed hold
+margin from 18 to 10 ps, from the losses measured near the margin (run
+records 34 and 35), and keeps every clock net's driver out of the ECO's
+repair. No clean build of that commit has been judged yet, so
+`runs/signoff.csv` still holds release 1.3's figures, against which the top's
+record check of a build with the smaller margin fails on its smaller cell
+area (run record 35).
 
 What stays open is listed under Open items, and `signoff/pending` holds no
 row.
@@ -166,9 +172,10 @@ These are open:
   1.2's route of every signal net (1,368 s against 1,357 s at 8 threads, run
   record 33), because the router's first two passes work through the whole
   die whatever the number of nets to route.
-- The ECO's slew repair may resize a cell on a clock net, whose wires are
+- The ECO's slew repair could resize a cell on a clock net, whose wires were
   then routed again (one net in run record 27; none in run record 33, where
-  all 325 clock nets kept their pins).
+  all 325 clock nets kept their pins). Main keeps every clock driver out of
+  the repair (commit 41b13ab); no build of it has been judged yet.
 - The ECO's route took 18.3 ps of hold at FF at the output `sym_data[23]`,
   0.3 ps more than the routed hold margin of 18 ps; that endpoint had 84.5
   ps before the route and kept 66.3 ps (run records 32 and 33). From the
@@ -179,8 +186,9 @@ These are open:
   53 delay cells in place of 1,164, took 1.7 ps at most near the margin, and
   left hold +9.7 ps and setup +72.9 ps at sign-off in 2,822 um2 and 134.44
   mW; every design check of the top's sign-off passed and the record check
-  failed on the changed area, as it must. Main keeps 18 ps until a clean
-  build and `--release` at both levels can take the smaller margin.
+  failed on the changed area, as it must. Main takes 10 ps (commit 41b13ab);
+  release 1.3 keeps 18 ps until a clean build and `--release` at both levels
+  take the smaller margin.
 - The coupling between the top's M6 and the tile's M5 is bounded, not
   extracted. The bound adds every crossing to the tile's late paths at a
   Miller factor of 2 and passes (setup inside the tile +21.3 ps at SS, run
