@@ -15,16 +15,16 @@ rems_tile,timed_endpoints,4544
 rems_tile,wire_length_um,96429.5
 rems_trig,bench_cycles,12000
 rems_trig,bench_symbols_per_cycle,24
-rems_trig,cell_area_um2,2887.23
+rems_trig,cell_area_um2,2821.83
 rems_trig,core_area_um2,82938.2
 rems_trig,die_area_um2,83632.6
 rems_trig,excepted_endpoints,2334
 rems_trig,exceptions,11
-rems_trig,hold_slack_ns,0.016194
+rems_trig,hold_slack_ns,0.0097
 rems_trig,max_delays_ns,27.2575
 rems_trig,period_ns,0.903
-rems_trig,power_mw,134.607
-rems_trig,setup_slack_ns,0.057703
+rems_trig,power_mw,134.435
+rems_trig,setup_slack_ns,0.072872
 rems_trig,synth_cells,9860
 rems_trig,timed_endpoints,16310
-rems_trig,wire_length_um,573937
+rems_trig,wire_length_um,569793
