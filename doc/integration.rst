@@ -6,7 +6,7 @@ top ``rems_trig``, one for each channel, and each copy holds twelve placed copie
 of the tile ``rems_tile``. The copies may share ``pclk`` and the APB bus, each
 with its own ``apb_sel``, and share nothing else.
 
-The figures below come from the build of release 1.3 (run record 33), whose
+The figures below come from the build of release 1.4 (run record 36), whose
 figures ``runs/signoff.csv`` holds. The run table
 and the record of each run are in Rems-TRIG runs. Outline, pin map, layers and
 bump grid are fixed by the floorplan and the sign-off configuration. Timing,
@@ -170,8 +170,8 @@ these points. The chip's own drop down to the M9 straps is outside this 3%.
 ==========  ====================  ====================  ======================
 Level       VDD drop              VSS drop              Run
 ==========  ====================  ====================  ======================
-Tile        0.109%                0.148%                run record 33, 9.34 mW
-Top         1.346%                1.248%                run record 33, 134.61 mW
+Tile        0.109%                0.148%                run record 36, 9.34 mW
+Top         1.346%                1.246%                run record 36, 134.44 mW
                                                         with every tile's
                                                         current
 ==========  ====================  ====================  ======================
@@ -196,18 +196,18 @@ each Liberty model as the clock tree path of the clock pin.
 ==========  ======================  ======================  =================
 Clock       Insertion at SS         Insertion at FF         Source
 ==========  ======================  ======================  =================
-``clk``     284.4 to 433.6 ps,      192.4 to 279.7 ps,      design figures,
-            mean 405.3 ps           mean 264.8 ps           run record 33
-``pclk``    59.4 to 62.3 ps,        35.5 to 38.4 ps,        design figures,
-            mean 60.9 ps            mean 37.1 ps            run record 33
+``clk``     284.5 to 431.9 ps,      192.1 to 278.9 ps,      design figures,
+            mean 404.7 ps           mean 264.5 ps           run record 36
+``pclk``    59.4 to 62.4 ps,        35.5 to 38.4 ps,        design figures,
+            mean 60.9 ps            mean 37.1 ps            run record 36
 ``clk`` in  140.5 to 155.5 ps,      82.2 to 96.6 ps,        design figures,
-a tile      mean 147.6 ps           mean 88.3 ps            run record 33
+a tile      mean 147.6 ps           mean 88.3 ps            run record 36
 ==========  ======================  ======================  =================
 
 The top's ``clk`` range covers its registers and the tiles' clock pins, which
-are reached a tile's insertion delay earlier (284.4 to 289.0 ps at SS).
-Every register that takes or drives a port of the top is clocked within 13.8
-ps of the mean at SS in run record 33, against the 45.2 ps (5% of the period)
+are reached a tile's insertion delay earlier (284.5 to 289.1 ps at SS).
+Every register that takes or drives a port of the top is clocked within 14.3
+ps of the mean at SS in run record 36, against the 45.2 ps (5% of the period)
 that the sign-off allows.
 Balance your tree to each copy's ``clk`` pin with this insertion, so that the
 interpolator's launching registers and the copy's port registers are clocked
@@ -227,22 +227,22 @@ top's registers at every corner, not from the edge at the ``clk`` pin. The
 Rems-TRIG specification, section Timing budgets, defines this reference.
 
 Each SDC file names the reference register of every port delay. In the
-databases of run record 33 these are:
+hand-off SDC files of run record 36 these are:
 
 ========  =======  ===================================================
 Mode      Clock    Reference register
 ========  =======  ===================================================
-func      clk      ``u_core_regs/level0[9]``
-shift     clk      ``u_pattern_trigger/previous[46]``
-both      pclk     ``u_apb_reset_sync/q``
+func      clk      ``u_core_regs/thresh0[0]``
+shift     clk      ``u_decoded_output/sym_data[17]``
+both      pclk     ``u_apb_bridge/held_data[18]``
 ========  =======  ===================================================
 
 The Liberty models count every arc from the clock pin, so they include the
 insertion delay. The setup values of the sample inputs are therefore negative
-and their hold values long (at SS on the top's model of run record 33, at a
-clock slew of 20 ps and a data slew of 50 ps, setup -215.8 to -145.1 ps and
-hold 249.8 to 303.6 ps on ``smp_data``), and the clock-to-output of
-``sym_data`` is 550.3 to 613.3 ps at SS at that clock slew and the lightest
+and their hold values long (at SS on the top's model of run record 36, at a
+clock slew of 20 ps and a data slew of 50 ps, setup -215.9 to -139.9 ps and
+hold 246.1 to 304.7 ps on ``smp_data``), and the clock-to-output of
+``sym_data`` is 550.3 to 616.0 ps at SS at that clock slew and the lightest
 load.
 With the tree balanced as above, these arcs meet the budgets.
 
@@ -286,7 +286,7 @@ Scan
 ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` are on the south edge.
 Both clocks shift at 10 ns. Keep ``scan_en`` low in functional mode, because it
 also opens every clock gate. The lengths below were traced through the final
-netlists of run record 33, and the scan shift simulation passed on them
+netlists of run record 36, and the scan shift simulation passed on them
 through all sixteen chains.
 
 ========  ========  ============  ==========  ================================
@@ -313,7 +313,7 @@ which you must cover at chip level or accept.
 
 * The coupling between the top's M6 wires and the tiles' M5 shapes is in
   neither level's parasitics, because each level is extracted alone and the
-  top sees a tile as its abstract. A bound on the layout of run record 33
+  top sees a tile as its abstract. A bound on the layout of run record 36
   that adds the top's M6 crossings to the tile's late paths at a Miller
   factor of 2 gives +21.3 ps of setup at SS inside the tile (+40.6 ps as
   extracted).
@@ -325,14 +325,14 @@ which you must cover at chip level or accept.
 * The models hold the functional mode with ``scan_en`` at 0. Time scan shift
   with the netlists, SPEF and ``LEVEL_shift.sdc``. In that mode OpenSTA
   leaves 280 scan inputs of the tile untimed, and 2,467 endpoints of the top
-  in run record 33 (2,463 in run 22: 409 scan inputs, 2,052 configuration
+  in run record 36 (2,463 in run 22: 409 scan inputs, 2,052 configuration
   and tap pins of the tiles and 2 others). OpenSTA finds no path at all into these scan inputs in that mode,
   for example from one register-file word to the next, and the cause has not
   been traced. The functional mode times the same scan inputs for hold.
 * ``rst_n`` and ``presetn`` have setup values only, from a bound of one period
   of their own clock, and no hold check.
 * Paths inside the block are not in the models. The sign-off of run record
-  33 timed them flat at the top with the tiles' views, and none misses.
+  36 timed them flat at the top with the tiles' views, and none misses.
 * The models hold no power and no TT corner. Use the power figure above.
 
 

@@ -601,7 +601,8 @@ changes its pins and its net would be routed again (one net in run record
 to 18 ps on release 1.3's routed top, those left under 20 ps lost at most
 3.0 ps at FF and those under 30 ps at most 5.2 ps (run record 34); repaired
 to 10 ps on the same top, those under 12 ps lost at most 1.7 ps and those
-under 22 ps at most 2.4 ps, and every endpoint kept +9.7 ps (run record 35).
+under 22 ps at most 2.4 ps, and every endpoint kept +9.7 ps (run record 35;
+the clean build of release 1.4, run record 36, gave the same figures).
 The margin is the +5 ps of hold that a release keeps at FF plus twice the
 larger loss at 10 ps, rounded up. Endpoints far above the margin can lose
 more: the output ``sym_data[23]`` lost 18.3 ps at 18 ps (from +84.5 ps) and

@@ -440,10 +440,20 @@ and the fix.
      - 0
      - 2,822 um2 (cells)
      - 35_top_eco_margin_ten_trial
+   * - Release 1.4: make signoff of 41b13ab on an empty build folder, routed hold margin 10 ps
+     - both
+     - sign-off: 24 of 25 steps; the top's record check failed on the moved area; after ``--record``, ``--release`` PASS at both levels
+     - +72.9 ps
+     - 0
+     - +9.7 ps
+     - 0
+     - 0
+     - 2,822 um2 (cells)
+     - 36_release_1_4
 
-The pictures are ``rems_trig_final.png`` (the final top of run record 33,
-release 1.3, drawn from its DEF by ``flow/scripts/picture.py`` with the
-tile's abstract), ``rems_trig_clock.png`` (the clock nets of run record 33's
+The pictures are ``rems_trig_final.png`` (the final top of run record 36,
+release 1.4, drawn from its DEF by ``flow/scripts/picture.py`` with the
+tile's abstract), ``rems_trig_clock.png`` (the clock nets of run record 36's
 final top, drawn by ``flow/scripts/picture_clock.py``: M6 red, M7 yellow, M4
 and M5 blue, M2 and M3 green), ``rems_trig_clock_run22.png`` (the same for run 22's tree),
 ``rems_tile_final.png`` (the routed tile),

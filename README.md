@@ -11,45 +11,39 @@ twelve identical tiles (`rems_tile`, two symbol positions each) and a top
 
 ![Routed top: two rows of six tiles, the spine between them, the west and east zones](runs/rems_trig_final.png)
 
-Release 1.3 (design and flow of commit 4d6b5d9, built at that commit, run
-record 33) is the signed-off design. `make signoff` on an empty build folder
-gave `SIGNOFF PASS rems_tile` and `SIGNOFF PASS rems_trig`, every one of its
-25 steps passed, and `signoff run --release` passed at both levels on that
-build's databases. The top's clock is a trunk drawn from the floorplan: a
-binary tree of BUFx16f from the centre of the spine, on wide M6 and M7, with
-eight taps at the same depth and wire length, and local trees under the taps
-(Rems-TRIG specification, section Clocks, modes and corners). The tiles'
-clock pins lie within 4.9 ps of each other at SS, 307.7 ps after the port, and
-the port registers within 14.2 ps of their mean at SS, 11.2 ps at TT and 10.5
-ps at FF. The routed ECO routes again only the 4,214 nets whose pins changed
-or that lie over new or changed cells, and keeps the wires and patches of the
-other 16,478 nets, every clock net among them. The tile has setup +40.6 ps at
-SS and hold +13.3 ps at FF, the top setup +57.7 ps and hold +16.2 ps, with no
-router violation and DRC and LVS clean at both levels. The top holds 3,184
-delay cells (5,647 in release 1.1) in 2,887 um2 of cells at 134.61 mW with
+Release 1.4 (design and flow of commit 41b13ab, built at that commit, run
+record 36) is the signed-off design. `make signoff` on an empty build folder
+gave `SIGNOFF PASS rems_tile`, and every check of the top passed but the
+record, which compared the top's figures with release 1.3's and failed on the
+cell area that the smaller routed hold margin takes back; the other 24 of the
+make's 25 steps passed. The top's figures were then recorded from that build (the commits up
+to 39c5b4e change only the record and this README), and `signoff run
+--release` passed at both levels on the build's databases. The top's clock is
+a trunk drawn from the floorplan: a binary tree of BUFx16f from the centre of
+the spine, on wide M6 and M7, with eight taps at the same depth and wire
+length, and local trees under the taps (Rems-TRIG specification, section
+Clocks, modes and corners). The tiles' clock pins lie within 5.0 ps of each
+other at SS, 307.8 ps after the port, and the port registers within 14.7 ps
+of their mean at SS, 11.5 ps at TT and 10.4 ps at FF. The routed ECO repairs
+hold to 10 ps, routes again only the 740 nets whose pins changed or that lie
+over new or changed cells, and keeps the wires and patches of the other
+18,835 nets, every clock net among them. The tile has setup +40.6 ps at SS
+and hold +13.3 ps at FF, the top setup +72.9 ps and hold +9.7 ps, with no
+router violation and DRC and LVS clean at both levels. The top holds 2,067
+delay cells (5,647 in release 1.1) in 2,822 um2 of cells at 134.44 mW with
 every tile (3,133.5 um2 and 136.4 mW). Beside the sign-off, on the same build,
-flat timing of both netlists passed (setup +40.6 ps at SS, hold +13.3 ps at
+flat timing of both netlists passed (setup +40.6 ps at SS, hold +9.7 ps at
 FF), as did the design figures, the top's scan shift through all sixteen
 chains and the bound on the coupling of the top's M6 over the tiles (setup
 inside the tile +21.3 ps at SS). Clean builds of one commit give identical
-stage databases (runs 15 and 17, run records 29 and 30), and release 1.3's
-tile and its top up to the route are release 1.2's, digest for digest.
-
-Main differs from release 1.3 in the top's routed ECO alone. Two report
-lines give the route's hold loss at the endpoints near the margin; the ECO
-stage run with them on release 1.3's routed top wrote release 1.3's database,
-digest for digest (run record 34). Commit 41b13ab lowers the routed hold
-margin from 18 to 10 ps, from the losses measured near the margin (run
-records 34 and 35), and keeps every clock net's driver out of the ECO's
-repair. No clean build of that commit has been judged yet, so
-`runs/signoff.csv` still holds release 1.3's figures, against which the top's
-record check of a build with the smaller margin fails on its smaller cell
-area (run record 35).
+stage databases (runs 15 and 17, run records 29 and 30), and release 1.4's
+tile and its top up to the route are release 1.3's, digest for digest, built
+on a new machine that held no earlier build.
 
 What stays open is listed under Open items, and `signoff/pending` holds no
 row.
 
-![Clock nets of the final top of run record 33 (release 1.3): the trunk on M6 (red) and M7 (yellow) along the spine, the local trees of the end zones on M4 and M5 (blue) and M2 and M3 (green)](runs/rems_trig_clock.png)
+![Clock nets of the final top of run record 36 (release 1.4): the trunk on M6 (red) and M7 (yellow) along the spine, the local trees of the end zones on M4 and M5 (blue) and M2 and M3 (green)](runs/rems_trig_clock.png)
 
 ## Releases
 
@@ -63,6 +57,18 @@ The repository holds no tags, so a release is named by its commit.
 | 1.1 | af50db9 | c0fdc92 | run 22 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.2 | 0bec8b2 | 1fe9180 | run record 30 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.3 | 4d6b5d9 | 4d6b5d9 | run record 33 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
+| 1.4 | 41b13ab | 41b13ab (built), 39c5b4e (record, `--release`) | run record 36 | SIGNOFF PASS, `--release` PASS | every design check passed, record failed on the moved figures; after `--record`, `--release` PASS |
+
+Release 1.4 changes only the top's routed ECO: it repairs hold to 10 ps in
+place of 18 ps, from the route's losses measured near the margin (run records
+34 and 35), and keeps every clock net's driver out of its repair. Its build
+(run record 36) was started on an empty build folder at commit 41b13ab with
+no pull in between, on a new machine that held no earlier build. The make's
+top sign-off step failed on the record check alone, because `runs/signoff.csv`
+still held release 1.3's figures; commit 39c5b4e writes the top's rows from
+the build, and the `--release` runs at both levels were made at that commit
+on the build's databases. The tile and the top up to the route are release
+1.3's, digest for digest.
 
 Release 1.3 changes only the top's routed ECO: it routes again only the nets
 whose pins changed and the nets over new or changed cells, holds every other
@@ -95,31 +101,31 @@ a review or a failing test.
 
 ## Targets and results
 
-The figures are release 1.3's (run record 33, commit 4d6b5d9), but where a row
+The figures are release 1.4's (run record 36, commit 41b13ab), but where a row
 names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tiles' clock pins (trunk) | within 10 ps of each other at SS | 302.8 to 307.7 ps, spread 4.9 ps | run record 33 |
-| Insertion at the tiles' pins (trunk) | at most 350 ps at SS | 307.7 ps (release 1.1's tree: 513.4 ps) | run record 33 |
-| Port registers (trunk) | within 20 ps of their mean at every corner | -12.8 to +14.2 ps at SS, -10.9 to +11.2 at TT, -9.8 to +10.5 at FF, by `report_top.tcl` | run record 33 |
-| ECO's delay cells and hold buffers | at most half of run 22's 2,830 and about 600 | 1,164 delay cells and 6 hold buffers (release 1.2: 754 and 3, at a routed hold margin of 16 ps) | run record 33 |
-| Delay cells in the final top | (run 22: 5,647) | 3,184 (HB1 to HB4, by `power_groups.py`), 0.68 mW against 1.21 | run record 33 |
-| Top's cell area and power | below run 22's 3,133.5 um2 and 136.4 mW | 2,887 um2 and 134.61 mW (sign-off) | run record 33 |
-| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +40.6 ps, top +57.7 ps at sign-off | run record 33 |
-| Hold at SS and FF | 8 ps uncertainty | tile +13.3 ps, top +16.2 ps at sign-off (FF) | run record 33 |
-| Port skew | port registers within 5% of the period (45.2 ps) of the mean | tile 8.3 ps, top 13.8 ps (the tile's figure read 7.9 ps here in release 1.2's README, against 8.3 ps in run record 30's report) | run record 33 |
+| Tiles' clock pins (trunk) | within 10 ps of each other at SS | 302.9 to 307.8 ps, spread 5.0 ps | run record 36 |
+| Insertion at the tiles' pins (trunk) | at most 350 ps at SS | 307.8 ps (release 1.1's tree: 513.4 ps) | run record 36 |
+| Port registers (trunk) | within 20 ps of their mean at every corner | -12.0 to +14.7 ps at SS, -10.3 to +11.5 at TT, -9.4 to +10.4 at FF, by `report_top.tcl` | run record 36 |
+| ECO's delay cells and hold buffers | at most half of run 22's 2,830 and about 600 | 53 delay cells and no hold buffer (release 1.3: 1,164 and 6, at a routed hold margin of 18 ps) | run record 36 |
+| Delay cells in the final top | (run 22: 5,647) | 2,067 (HB1 to HB4, by `power_groups.py`), 0.50 mW against 1.21 | run record 36 |
+| Top's cell area and power | below run 22's 3,133.5 um2 and 136.4 mW | 2,822 um2 and 134.44 mW (sign-off) | run record 36 |
+| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +40.6 ps, top +72.9 ps at sign-off | run record 36 |
+| Hold at SS and FF | 8 ps uncertainty | tile +13.3 ps, top +9.7 ps at sign-off (FF) | run record 36 |
+| Port skew | port registers within 5% of the period (45.2 ps) of the mean | tile 8.3 ps, top 14.3 ps | run record 36 |
 | Throughput | 24 symbols per cycle, no stall | 24.0 (`workload` run) | bench in sign-off |
 | Pass-through bus | exactly two cycles, data unchanged | checked in every cycle of every run | bench |
-| SLVT share | at most 32% of cells | tile 2.5%, top 0.0% | run record 33 |
-| Tile utilization | 52% | 53.9% routed | run record 33 |
-| Tile die | at most 4,830 um2, about 1:1.5 | 56.43 x 83.70 um (4,723 um2), 1:1.48 | run record 33 |
-| Top die | at most 84,700 um2, about 2.5:1 | 463.70 x 180.36 um (83,633 um2), 2.57:1 | run record 33 |
+| SLVT share | at most 32% of cells | tile 2.5%, top 0.0% | run record 36 |
+| Tile utilization | 52% | 53.9% routed | run record 36 |
+| Tile die | at most 4,830 um2, about 1:1.5 | 56.43 x 83.70 um (4,723 um2), 1:1.48 | run record 36 |
+| Top die | at most 84,700 um2, about 2.5:1 | 463.70 x 180.36 um (83,633 um2), 2.57:1 | run record 36 |
 | Channels and spine | at most 12 um | channels 10.03 um, spine 11.88 um | run 07 (floorplan unchanged) |
-| Clock slew | 60 ps at TT | tile 16.6 ps, top 36.7 ps | run record 33 |
-| Routing | no overflow, no violation | both levels 0 overflow and 0 router violations; DRC and LVS pass at both levels | run record 33 |
-| Static drop | 3% (1% tile, 2% top) | tile 0.148%, top 1.346% (worst rail) | run record 33 |
-| Power | reported | tile 9.34 mW, top 134.61 mW with every tile | run record 33 |
+| Clock slew | 60 ps at TT | tile 16.6 ps, top 36.8 ps | run record 36 |
+| Routing | no overflow, no violation | both levels 0 overflow and 0 router violations; DRC and LVS pass at both levels | run record 36 |
+| Static drop | 3% (1% tile, 2% top) | tile 0.148%, top 1.346% (worst rail) | run record 36 |
+| Power | reported | tile 9.34 mW, top 134.44 mW with every tile | run record 36 |
 | Tile size | 25,000 cells planned | 18,785 cells routed; the plan is corrected, nothing added | runs 01, 22 |
 | Top size | 17,000 cells planned | 19,228 cells placed | run record 29 |
 | Mutants, coverage | 26 of 30 and 14 of 20 caught; 90% lines and branches | 30 of 30 and 20 of 20; 99.3% lines, 99.0% branches | Rems-TRIG verification |
@@ -165,34 +171,26 @@ folder and is never committed.
 
 ## Open items
 
-No sign-off item of release 1.3 is open, and `signoff/pending` holds no row.
+No sign-off item of release 1.4 is open, and `signoff/pending` holds no row.
 These are open:
 
-- The ECO's detailed route of the changed nets takes as long as release
-  1.2's route of every signal net (1,368 s against 1,357 s at 8 threads, run
-  record 33), because the router's first two passes work through the whole
-  die whatever the number of nets to route.
-- The ECO's slew repair could resize a cell on a clock net, whose wires were
-  then routed again (one net in run record 27; none in run record 33, where
-  all 325 clock nets kept their pins). Main keeps every clock driver out of
-  the repair (commit 41b13ab); no build of it has been judged yet.
-- The ECO's route took 18.3 ps of hold at FF at the output `sym_data[23]`,
-  0.3 ps more than the routed hold margin of 18 ps; that endpoint had 84.5
-  ps before the route and kept 66.3 ps (run records 32 and 33). From the
-  endpoints that the margin guards the route took far less: at most 3.0 ps
-  from those that the repair left under 20 ps, and 5.2 ps from those under
-  30 ps (run record 34). The margin is therefore larger than the route
-  needs. A trial at 10 ps on release 1.3's routed top (run record 35) placed
-  53 delay cells in place of 1,164, took 1.7 ps at most near the margin, and
-  left hold +9.7 ps and setup +72.9 ps at sign-off in 2,822 um2 and 134.44
-  mW; every design check of the top's sign-off passed and the record check
-  failed on the changed area, as it must. Main takes 10 ps (commit 41b13ab);
-  release 1.3 keeps 18 ps until a clean build and `--release` at both levels
-  take the smaller margin.
+- The ECO's detailed route takes as long for 740 nets as release 1.3's did
+  for 4,214 and release 1.2's for every signal net (1,503 s, 1,368 s and
+  1,357 s at 8 threads; run records 36, 33 and 30), because the router's
+  first two passes work through the whole die whatever the number of nets to
+  route (9 min 27 s and 9 min 16 s, 66 and 68 CPU minutes, in run record 36).
+- The ECO's route took 20.1 ps of hold at FF at the output `sym_data[23]`,
+  more than the routed hold margin of 10 ps; that endpoint had 84.5 ps
+  before the route and kept 64.4 ps (run record 36). From the endpoints that
+  the margin guards the route took at most 1.7 ps (those that the repair left
+  within 2 ps of it) and 2.4 ps (within 12 ps), and every endpoint kept
+  +9.7 ps. The loss is measured on each build, not bounded: a build whose
+  route takes more near the margin shows it in the ECO's log and in the
+  top's hold at sign-off.
 - The coupling between the top's M6 and the tile's M5 is bounded, not
   extracted. The bound adds every crossing to the tile's late paths at a
   Miller factor of 2 and passes (setup inside the tile +21.3 ps at SS, run
-  record 33). It leaves out M7 through gaps in M6 and the top's own M6 nets
+  record 36). It leaves out M7 through gaps in M6 and the top's own M6 nets
   (Rems-TRIG verification, section Coupling over the tiles).
 - The tile's views are within 1.5 ps of flat timing where they bind, but
   still kinder by that much on the two paths compared (setup at SS into
