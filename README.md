@@ -194,7 +194,11 @@ These are open:
   (Rems-TRIG verification, section Coupling over the tiles).
 - The tile's views are within 1.5 ps of flat timing where they bind, but
   still kinder by that much on the two paths compared (setup at SS into
-  tile 2, hold at FF out of tile 6, on run 20's top; run record 22). The other
+  tile 2, hold at FF out of tile 6, on run 20's top; run record 22). On
+  release 1.4's databases the top's worst setup path, from
+  `u_core_regs/level2[11]` into tile 6, has +72.9 ps through the view at
+  sign-off and +71.7 ps flat to the tile's register `level_q[35]` (run
+  record 36, `make flat-timing`). The other
   check of each corner reads the tile through arcs of the other kind: hold at
   SS and setup at TT and FF are kinder by the spread between the tile's late
   and early paths (16.2 ps on the path compared). Flat timing times both
