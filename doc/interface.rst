@@ -65,7 +65,8 @@ Decoded symbol i is on ``sym_data[2i+1:2i]`` as a Gray code (levels 0 to 3 are
 ``sym_data`` is 0 whenever ``sym_valid`` is 0. A window captured at edge n
 appears at edge n+9 at cursor offset 0 and at edge n+10 at cursor offset 1.
 
-``trig_strobe`` is 1 for one cycle for every matching slot. ``trig_offset``
+``trig_strobe`` is 1 for one cycle for every matching slot, except in release
+1.5 for the slots that the holdoff (``HOLDOFF``) suppresses. ``trig_offset``
 is the lowest matching alignment (0 to 23), the position in the current slot at
 which the matched 32 symbols end. ``trig_count`` is the number of valid slots
 before the matching slot since the core reset, modulo 2^48. Both are 0 when
@@ -147,8 +148,10 @@ and a write to it is ignored with ``apb_slverr`` = 1. ``TAP_k`` for k >=
 Address      Name         Fields                                 Access  Reset value
 ===========  ===========  =====================================  ======  =============
 0x000        ID           [31:0] 0x5254_0001 OR FFE_TAPS << 8    RO      0x5254_0601
+                          (release 1.5: 0x5254_0002 OR                   (1.5:
+                          FFE_TAPS << 8)                                 0x5254_0602)
 0x004        CTRL         [0] adapt_en, [1] cursor, [6:4] step   RW      0x0000_0040
-0x008        STATUS       [0] armed                              RO      0x0000_0000
+0x008        STATUS       [0] armed, [1] holdoff (release 1.5)   RO      0x0000_0000
 0x010        CTLE         [7:0] a0, [15:8] a1, [23:16] a2,       RW      0x0000_0040
                           [31:24] a3
 0x014        THRESH_A     [11:0] T0, [27:16] T1                  RW      0x0000_0F00
@@ -163,9 +166,12 @@ Address      Name         Fields                                 Access  Reset v
 0x088        MASK         [31:0] holding mask                    RW      0x0000_0000
 0x08C        TRIG_CTRL    Write: [0] commit, [1] disarm.         W, RO   0x0000_0000
                           Read: [0] armed
+0x090        HOLDOFF      [15:0] holdoff H in valid slots        RW      0x0000_0000
+                          (release 1.5)
 ===========  ===========  =====================================  ======  =============
 
-The ID value is 0x5254_0601 at 6 taps, so ``ID[11:8]`` gives ``FFE_TAPS``.
+At 6 taps the ID value is 0x5254_0601 in release 1.4 and 0x5254_0602 in
+release 1.5, so ``ID[11:8]`` gives ``FFE_TAPS`` and ``ID[7:0]`` the revision.
 
 ``CTRL.cursor`` is the cursor offset (0 or 1), ``CTRL.adapt_en`` enables the LMS
 update, and ``CTRL.step`` is the step exponent m. The reset values are
@@ -189,6 +195,16 @@ A write to ``TRIG_CTRL`` with bit 0 set is a commit. It loads ``PAT_LO``,
 ``PAT_HI`` and ``MASK`` into the compare and arms it, at one core edge. A write
 with bit 1 set disarms. A write of 0 has no effect. Reading ``TRIG_CTRL`` or
 ``STATUS`` returns the armed state in bit 0.
+
+``HOLDOFF`` and ``STATUS[1]`` are release 1.5's; release 1.4 does not list
+0x090 and reads ``STATUS[1]`` as 0. After a slot strobes, the next H valid
+slots give no strobe, whether they match or not, so the earliest slot that can
+strobe again is the (H+1)-th valid slot after it. H = 0 gives release 1.4's
+behaviour. ``STATUS[1]`` is 1 while a holdoff is in progress. A commit ends a
+holdoff in progress, so that the newly armed compare strobes at its first
+matching slot; a disarm leaves it running; a core reset clears it, and an APB
+reset alone does not touch it. The Rems-TRIG specification, section Trigger
+holdoff (release 1.5), derives the edges.
 
 
 APB timing
@@ -264,7 +280,8 @@ resource. Core edge X is that of the APB access, as above.
        ``sym_valid`` = 0, does not advance the window count or the tap
        selector, makes no LMS update, and every alignment that spans it fails.
    * - Commit and disarm in one write
-     - Commit wins, and the compare is armed with the new pattern.
+     - Commit wins, and the compare is armed with the new pattern. In release
+       1.5 the write ends a holdoff in progress at X+3, as a commit does.
    * - Write of ``PAT_LO``, ``PAT_HI`` or ``MASK`` while armed
      - No effect on the compare until the next commit.
    * - Write of ``PAT_LO``, ``PAT_HI`` or ``MASK``, then a commit as the next
@@ -278,6 +295,27 @@ resource. Core edge X is that of the APB access, as above.
    * - Disarm while a match is in flight
      - Slots compared before the disarm still fire, so a strobe can appear up
        to edge X+2 and none after it.
+   * - ``HOLDOFF`` write during a holdoff (release 1.5)
+     - The holdoff in progress keeps the length that it started with, and a
+       write of 0 does not end it. The new H applies to the holdoff that a
+       strobe at edge X+1 or later starts (T0(s) >= X-10).
+   * - Commit in the same slot as a strobe (release 1.5)
+     - The commit acts at X+1. Strobes at X+1 and X+2 come from slots compared
+       with the old pattern. They obey the holdoff in progress and start their
+       own, so after a strobe at X+1 the slot at X+2 is held off when H >= 1.
+       The first slot compared with the new pattern (T0(s) = X-8, strobe edge
+       X+3) is never held off, and the holdoff in progress ends at X+3.
+   * - Disarm during a holdoff (release 1.5)
+     - The compare is disarmed at X+1, and the holdoff runs on over the valid
+       slots that follow, armed or not. ``STATUS[1]`` stays 1 until it ends. A
+       later commit ends it as above.
+   * - Core reset or APB reset during a holdoff (release 1.5)
+     - A core reset clears the holdoff at the edge after the first core-reset
+       edge, with the armed state. An APB reset alone leaves it running.
+   * - ``HOLDOFF`` = 65535 (release 1.5)
+     - The next 65535 valid slots after a strobe give no strobe, and the
+       65536th can strobe. The counter starts at its largest value and
+       nothing wraps.
    * - LMS update and the FFE
      - A tap updated at edge u is used by every slot with T0(s) >= u-3.
    * - ``smp_valid`` during a core reset
@@ -301,6 +339,10 @@ Register or action written at X            First slot that uses the new value
 ``CTRL.adapt_en``, ``CTRL.step``           T0(s) >= X-9 (updates at X+2 on)
 Commit                                     T0(s) >= X-8 (new-pattern strobes from X+3)
 Disarm                                     T0(s) >= X-8 (no strobe after X+2)
+``HOLDOFF`` (release 1.5)                  Holdoffs started by slots with T0(s) >=
+                                           X-10 (strobes at X+1 on)
+Commit, end of a holdoff (release 1.5)     T0(s) = X-8 is never held off, and
+                                           the holdoff in progress ends at X+3
 =========================================  ============================================
 
 Slots before the first one in the table use the old value. Because z of a window

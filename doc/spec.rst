@@ -232,6 +232,8 @@ Adaptation enable, step m   ``CTRL`` at n+9           Copied into the LMS at
                                                       update edge n+11.
 Pattern, mask, armed        Committed values at n+9   Used at the compare edge
                                                       n+10.
+Holdoff H, counter L        ``HOLDOFF`` and L at      Decided at the strobe edge
+(release 1.5)               n+10                      n+11.
 ==========================  ========================  ===========================
 
 The tile's configuration pin registers capture the top's registers at every
@@ -287,8 +289,9 @@ Alignment a matches when every slot that it spans is valid and, for every i,
 mk[i] = 0 or x[i] = p[i]. If the compare is armed and any alignment matches,
 edge n+11 sets ``trig_strobe`` = 1, ``trig_offset`` = the lowest matching
 alignment and ``trig_count`` = the window count of slot s. Otherwise all three
-are 0. The trigger fires on every slot that matches while armed, with no
-hold-off.
+are 0. In release 1.4 the trigger fires on every slot that matches while
+armed, with no holdoff. Release 1.5 adds the holdoff of `Trigger holdoff
+(release 1.5)`_, which with H = 0 leaves this behaviour unchanged.
 
 The window count is 48 bits wide and wraps. It counts valid slots since the
 core reset, and the count of slot s is the number of valid slots before s, so
@@ -308,6 +311,80 @@ As an example, with ``MASK`` = 0 every alignment whose slots are valid matches.
 The trigger then fires with offset 0 when slots s-2 to s are valid, and with
 offset 7 when only s-1 and s are valid.
 
+
+Trigger holdoff (release 1.5)
+-----------------------------
+
+Release 1.5 adds the usual oscilloscope holdoff, which keeps one event from
+triggering again and again. ``HOLDOFF[15:0]`` holds H, counted in valid slots
+(0 to 65535, reset 0). After a slot strobes, the next H valid slots give no
+strobe, whether they match or not, and the earliest slot that can strobe again
+is the (H+1)-th valid slot after it. Invalid slots are not counted, so the
+invalid slot of a cursor change lengthens a holdoff by one slot in time but
+not in valid slots. A slot that the holdoff suppresses gives ``trig_strobe``,
+``trig_offset`` and ``trig_count`` = 0, as a slot that does not match. The
+window count still advances on every valid slot, held off or not, so
+``trig_count`` of a later strobe keeps its meaning, and ``trig_offset`` is the
+lowest matching alignment of the slot that strobes. While H = 0 and no holdoff
+is in progress, no slot is held off, so with H = 0 since the core reset the
+trigger's outputs are release 1.4's in every cycle. The register interface
+differs from release 1.4 in three places only: ``ID`` reads 0x5254_0602,
+0x090 is a listed register, and ``STATUS[1]`` reads the holdoff.
+
+The holdoff is a down counter L in the trigger (16 bits, cleared by the
+trigger's own core reset register, like the armed state). It is decided at the
+strobe edge n+11 of slot s from registers as they stand after edge n+10: the
+slot's hits, its valid bit dvalid(s) (which the window count holds in
+``count_valid``), L and the second of the commit's two delay registers::
+
+    fresh(s)   = a commit acted at edge n+9 (so slot s is the first compared
+                 with the committed pattern)
+    held(s)    = L[n+10] != 0 and not fresh(s)
+    strobe(s)  = (some alignment of slot s hit while armed) and not held(s)
+    L[n+11]    = H[n+10]      if strobe(s)
+               = 0            else if fresh(s)
+               = L[n+10] - 1  else if dvalid(s) and L[n+10] != 0
+               = L[n+10]      otherwise
+
+H[n+10] is ``HOLDOFF`` as it stands after edge n+10. A holdoff in progress is
+one with L != 0, and ``STATUS[1]`` reads it (a read at edge X returns
+L[X-1] != 0). ``TRIG_CTRL`` reads as before, the armed state alone.
+
+The edges follow from the access at core edge X (`Transfers between the
+clocks`_):
+
+- A ``HOLDOFF`` write at X gives H[X], so a strobe at edge X+1 or later
+  (T0(s) >= X-10) starts a holdoff of the new length. A holdoff in progress
+  keeps the length that it started with; a write of 0 does not end it.
+- A commit acts at X+1, and the first slot compared with the new pattern has
+  T0(s) = X-8 and its strobe edge at X+3. Two registers carry the commit from
+  X+1 to that slot's decision, so it is fresh(s): it is never held off, and
+  the holdoff then in progress ends at X+3 (L[X+3] = 0, or H[X+2] if the slot
+  strobes). Slots compared with the old pattern, whose strobes are at X+1 and
+  X+2, still obey the holdoff in progress and start their own, which the fresh
+  slot then ends. When a slot strobes at X+1, the edge at which the commit
+  acts (possible only if no holdoff was in progress), the slot at X+2 is held
+  off when H >= 1, and the fresh slot at X+3 ends that holdoff. A write of
+  ``TRIG_CTRL`` with both bits set is a commit, and ends a holdoff in the same
+  way.
+- A disarm clears the armed state at X+1 and leaves L as it is: the holdoff
+  runs on over the valid slots that follow, armed or not, and a later commit
+  ends it as above.
+- A core reset clears L with the armed state, at the edge after the first
+  core-reset edge. An APB reset alone leaves it as it is.
+- With H = 65535 the counter starts at its largest value and counts down to
+  0; nothing wraps. The window count wraps at 2^48 as before, which the
+  holdoff does not read.
+
+The holdoff adds 34 flip-flops to the top: ``HOLDOFF`` (16) in the register
+bank, L (16) and the commit's two delay registers in the trigger. Like the
+strobes of the register bank they are scan flip-flops of the top's own chains:
+the register bank's in chain 12 (west zone), the trigger's in chain 14 (east
+zone). ``HOLDOFF`` and L load through an enable mux and have no clock gate, so
+the functional ECO adds no clock gate to the clock tree.
+
+``ID`` gives revision 0x02 in its low byte, 0x5254_0602 at 6 taps, so that
+software can tell a release 1.5 block from release 1.4 (0x5254_0601).
 
 Pass-through bus
 ----------------
@@ -371,7 +448,9 @@ and decoded-symbol registers that it feeds.
      - 8 pclk cycles (80 ns)
      - Every core register: configuration, taps, holding and committed
        pattern, armed, tap selector, window count, valid and cursor history,
-       the core side of the APB bridge. ``sym_*`` and ``trig_*`` are 0
+       the core side of the APB bridge. In release 1.5 also ``HOLDOFF`` (at
+       the first core-reset edge), the holdoff counter and the commit's
+       delay registers (at the edge after). ``sym_*`` and ``trig_*`` are 0
        from the edge after the first core-reset edge.
      - Pass-through bus, datapath contents, the pclk side.
    * - ``presetn``
@@ -459,8 +538,8 @@ top are tied to 0, and scan insertion connects them.
 
 Clock gates are the ICG cell ``ICGx1_ASAP7_75t_L`` behind the ``clock_gate``
 wrapper, with the test enable on ``scan_en``, so every gate is open in shift.
-They gate the register-file words (one gate a word), the configuration and tap
-registers, the LMS accumulators and the pattern registers. A gated register that
+They gate the register-file words (one gate a word), the configuration
+registers other than release 1.5's ``HOLDOFF``, the tap registers, the LMS accumulators and the pattern registers. A gated register that
 has a reset value gets its gate enabled by its load enable or by the core reset
 as its unit receives it, because a synchronous reset needs a clock edge.
 Synchronizers are behind the ``sync_bit`` wrapper (two flops, one bit).
