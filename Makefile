@@ -222,3 +222,4 @@ include flow/ci.mk
 include tests/checks.mk
 include flow/handoff.mk
 include flow/signoff.mk
+include flow/eco.mk

@@ -9,45 +9,52 @@ HANDOFF_SCRIPTS := flow/scripts/abstract.tcl flow/scripts/timing_model.tcl flow/
 HANDOFF_CHECKS := flow/scripts/check_handoff.tcl flow/scripts/check_handoff.py flow/scripts/handoff_figures.tcl
 
 # Files handed over for a level
-handoff_files = $(addprefix $(HANDOFF_OUT)/$(1)/$(1),.odb .gds .lef _ss.lib _ff.lib .v .pg.v _ss.spef _ff.spef _func.sdc _shift.sdc)
+# $(1) level, $(2) folder of the hand-off (the level unless given)
+handoff_files = $(addprefix $(HANDOFF_OUT)/$(or $(2),$(1))/$(1),.odb .gds .lef _ss.lib _ff.lib .v .pg.v _ss.spef _ff.spef _func.sdc _shift.sdc)
 
 # Write every view of one level from its final database
 # $(1) level, $(2) more environment of its sessions. The work folder holds a link to the copied database, the
 # extracted SPEF, the constraints of the timing models and the logs. Each timing model has a session of its own
 # with one corner, and its SDC leaves out the port drivers, which would enter every arc of the model.
 define handoff_level
-	@echo "== $(1): hand-off views of $(HANDOFF_BUILD)/$(1)/final.odb"
-	rm -rf $(HANDOFF_OUT)/$(1) $(HANDOFF_WORK)/$(1)
-	@mkdir -p $(HANDOFF_OUT)/$(1) $(HANDOFF_WORK)/$(1)/views
-	cp $(HANDOFF_BUILD)/$(1)/final.odb $(HANDOFF_OUT)/$(1)/$(1).odb
-	cp $(HANDOFF_BUILD)/$(1)/final.gds $(HANDOFF_OUT)/$(1)/$(1).gds
-	ln -s $(abspath $(HANDOFF_OUT)/$(1)/$(1).odb) $(HANDOFF_WORK)/$(1)/final.odb
+$(call handoff_views,$(1),$(2),$(HANDOFF_BUILD)/$(1)/final.odb,$(HANDOFF_BUILD)/$(1)/final.gds,$(HANDOFF_OUT)/$(1),$(HANDOFF_WORK)/$(1))
+endef
+
+# $(3) database, $(4) GDS, $(5) folder of the views, $(6) work folder
+define handoff_views
+	@echo "== $(1): hand-off views of $(3)"
+	rm -rf $(5) $(6)
+	@mkdir -p $(5) $(6)/views
+	cp $(3) $(5)/$(1).odb
+	cp $(4) $(5)/$(1).gds
+	ln -s $(abspath $(5)/$(1).odb) $(6)/final.odb
 	for sdc in $(wildcard flow/constraints/$(1)_func.sdc flow/constraints/$(1)_common.sdc); do \
-	  sed '/set_driving_cell/d' $$sdc > $(HANDOFF_WORK)/$(1)/views/$$(basename $$sdc); \
+	  sed '/set_driving_cell/d' $$sdc > $(6)/views/$$(basename $$sdc); \
 	done
-	$(call openroad_stage,$(1),flow/scripts/abstract.tcl,$(HANDOFF_WORK)/$(1)/abstract.log,STAGE_DIR=$(HANDOFF_WORK)/$(1) $(2))
-	mv $(HANDOFF_WORK)/$(1)/views/$(1).lef $(HANDOFF_OUT)/$(1)/
-	$(call openroad_stage,$(1),flow/scripts/timing_model.tcl,$(HANDOFF_WORK)/$(1)/timing_model_ss.log,STAGE_DIR=$(HANDOFF_WORK)/$(1) CORNERS=ss $(2))
-	mv $(HANDOFF_WORK)/$(1)/views/$(1)_ss.lib $(HANDOFF_OUT)/$(1)/
-	mv $(HANDOFF_WORK)/$(1)/final.spef $(HANDOFF_OUT)/$(1)/$(1)_ss.spef
-	$(call openroad_stage,$(1),flow/scripts/timing_model.tcl,$(HANDOFF_WORK)/$(1)/timing_model_ff.log,STAGE_DIR=$(HANDOFF_WORK)/$(1) CORNERS=ff $(2))
-	mv $(HANDOFF_WORK)/$(1)/views/$(1)_ff.lib $(HANDOFF_OUT)/$(1)/
-	mv $(HANDOFF_WORK)/$(1)/final.spef $(HANDOFF_OUT)/$(1)/$(1)_ff.spef
-	$(call openroad_stage,$(1),flow/scripts/handoff.tcl,$(HANDOFF_WORK)/$(1)/func.log,STAGE_DIR=$(HANDOFF_WORK)/$(1) HANDOFF_DIR=$(HANDOFF_OUT)/$(1) MODE=func $(2))
-	$(call openroad_stage,$(1),flow/scripts/handoff.tcl,$(HANDOFF_WORK)/$(1)/shift.log,STAGE_DIR=$(HANDOFF_WORK)/$(1) HANDOFF_DIR=$(HANDOFF_OUT)/$(1) MODE=shift $(2))
-	rm $(HANDOFF_WORK)/$(1)/final.spef
+	$(call openroad_stage,$(1),flow/scripts/abstract.tcl,$(6)/abstract.log,STAGE_DIR=$(6) $(2))
+	mv $(6)/views/$(1).lef $(5)/
+	$(call openroad_stage,$(1),flow/scripts/timing_model.tcl,$(6)/timing_model_ss.log,STAGE_DIR=$(6) CORNERS=ss $(2))
+	mv $(6)/views/$(1)_ss.lib $(5)/
+	mv $(6)/final.spef $(5)/$(1)_ss.spef
+	$(call openroad_stage,$(1),flow/scripts/timing_model.tcl,$(6)/timing_model_ff.log,STAGE_DIR=$(6) CORNERS=ff $(2))
+	mv $(6)/views/$(1)_ff.lib $(5)/
+	mv $(6)/final.spef $(5)/$(1)_ff.spef
+	$(call openroad_stage,$(1),flow/scripts/handoff.tcl,$(6)/func.log,STAGE_DIR=$(6) HANDOFF_DIR=$(5) MODE=func $(2))
+	$(call openroad_stage,$(1),flow/scripts/handoff.tcl,$(6)/shift.log,STAGE_DIR=$(6) HANDOFF_DIR=$(5) MODE=shift $(2))
+	rm $(6)/final.spef
 endef
 
 # Check the views of one level
-# $(1) level, $(2) folder of the views, $(3) log folder, $(4) more environment. Every file must be there and
-# not empty, and each must read back. The netlist, SPEF and SDC must give the timing figures that the final
-# database gave with the flow's constraints.
+# $(1) level, $(2) folder of the views, $(3) log folder, $(4) more environment, $(5) folder of the figures that the
+# views were written with (the level's work folder unless given). Every file must be there and not empty, and each
+# must read back. The netlist, SPEF and SDC must give the timing figures that the final database gave with the
+# flow's constraints.
 define handoff_check
 	@echo "== $(1): check of the hand-off views in $(2)"
 	@mkdir -p $(3)
 	$(4) $(PYTHON_EXE) flow/scripts/check_handoff.py $(1) $(2) 2>&1 | tee $(3)/check_files.log
 	@for mode in views func shift; do \
-	  LEVEL=$(1) HANDOFF_DIR=$(2) FIGURES_DIR=$(HANDOFF_WORK)/$(1) MODE=$$mode $(4) $(TIMED) $(OPENROAD) flow/scripts/check_handoff.tcl > $(3)/check_$$mode.log 2>&1 \
+	  LEVEL=$(1) HANDOFF_DIR=$(2) FIGURES_DIR=$(or $(5),$(HANDOFF_WORK)/$(1)) MODE=$$mode $(4) $(TIMED) $(OPENROAD) flow/scripts/check_handoff.tcl > $(3)/check_$$mode.log 2>&1 \
 	    || { grep -E '^(check|FAIL)|Error' $(3)/check_$$mode.log; echo "check: FAIL $(1) $$mode, log in $(3)/check_$$mode.log"; exit 1; }; \
 	  grep -E '^check' $(3)/check_$$mode.log; tail -1 $(3)/check_$$mode.log; \
 	done

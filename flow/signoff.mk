@@ -31,14 +31,18 @@ SIGNOFF_STEP_NAMES += handoff handoff_fault
 # patch check on a bad input
 SIGNOFF_STEP_NAMES += report_tile report_top eco_patch_fault
 
-# Build both levels, run the sign-off command on each and then the own checks
+# Release 1.5: the holdoff ECO on the final top, its sign-off run and hand-off views, and the own checks on it
+SIGNOFF_STEP_NAMES += eco_gds signoff_eco eco_handoff eco_scan_shift_top eco_four_state eco_flat_timing \
+	eco_coupling_bound eco_design_figures eco_floorplan_top
+
+# Build both levels and the ECO top, run the sign-off command on each and then the own checks
 # The top's scan shift took about 25 minutes in Icarus with other runs beside it (run record 18), so it gets an
-# hour in place of the script's default half hour.
+# hour in place of the script's default half hour, and so does the ECO top's.
 # Every step runs even when an earlier one fails, except those that need what failed to build. The previous
 # sign-off output is removed first, so that no check reads a stale netlist or SPEF.
 .PHONY: signoff
 signoff:
-	rm -rf $(SIGNOFF_STEPS) build/signoff/rems_tile build/signoff/rems_trig $(CHECKS_OUT)
+	rm -rf $(SIGNOFF_STEPS) build/signoff/rems_tile build/signoff/rems_trig build/signoff/rems_trig_eco $(CHECKS_OUT) $(ECO_CHECKS)
 	@mkdir -p $(SIGNOFF_STEPS)
 
 	$(call signoff_step,tile_gds,,$(MAKE) --no-print-directory tile-gds)
@@ -68,6 +72,16 @@ signoff:
 	$(call signoff_step,report_tile,tile_gds,$(MAKE) --no-print-directory $(TILE)/final_timing.rpt)
 	$(call signoff_step,report_top,top_gds,$(MAKE) --no-print-directory $(TOP)/final_timing.rpt)
 	$(call signoff_step,eco_patch_fault,top_gds,$(MAKE) --no-print-directory eco-patch-fault)
+
+	$(call signoff_step,eco_gds,top_gds,$(MAKE) --no-print-directory eco-gds)
+	$(call signoff_step,signoff_eco,eco_gds,signoff run signoff/rems_trig_eco.toml -D tile_views=$(TOP_VIEW_DIR) -j $(THREADS) --out build/signoff/rems_trig_eco)
+	$(call signoff_step,eco_handoff,eco_gds handoff,$(MAKE) --no-print-directory eco-handoff)
+	$(call signoff_step,eco_scan_shift_top,eco_gds,SCAN_SHIFT_SECONDS=3600 $(MAKE) --no-print-directory eco-scan-shift-top SCAN_TILE_ODB=$(TILE)/final.odb)
+	$(call signoff_step,eco_four_state,,$(MAKE) --no-print-directory eco-four-state)
+	$(call signoff_step,eco_flat_timing,eco_gds,$(MAKE) --no-print-directory eco-flat-timing)
+	$(call signoff_step,eco_coupling_bound,eco_gds,$(MAKE) --no-print-directory eco-coupling-bound)
+	$(call signoff_step,eco_design_figures,eco_gds,$(MAKE) --no-print-directory eco-design-figures)
+	$(call signoff_step,eco_floorplan_top,eco_gds,$(MAKE) --no-print-directory eco-floorplan-final)
 
 	@echo "signoff: step                 verdict"
 	@for step in $(SIGNOFF_STEP_NAMES); do \

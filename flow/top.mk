@@ -4,7 +4,6 @@ TOP := build/rems_trig
 TOP_STAGES := flow/scripts/load.tcl flow/rems_trig/settings.tcl flow/constraints/rems_trig_func.sdc \
 	flow/constraints/rems_trig_shift.sdc flow/constraints/rems_trig_common.sdc
 TOP_RTL = rtl/rems_pkg.sv $(filter-out rtl/rems_pkg.sv,$(wildcard rtl/*.sv))
-TOP_ORFS_RESULTS := $(TOP)/orfs/results/asap7/rems_trig/base
 PLACED_VIEWS := $(TILE)/placed_views
 
 # Choose the tile views that the top reads
@@ -25,13 +24,17 @@ $(TILE)/views/rems_tile_tt.lib: $(TILE_VIEWS)
 # Synthesis in ORFS with the tiles as black boxes
 $(TOP)/synth.sum: FORCE
 	$(call stamp,$@,$(TOP_RTL) flow/rems_trig/config.mk flow/rems_trig/synth_canonicalize.tcl flow/constraints/rems_trig_func.sdc flow/constraints/rems_trig_common.sdc,$(FFE_TAPS) $(TILE_DONT_USE))
+# $(1) folder of synth.v and synth.log, $(2) further ORFS variables
+define top_synth
+	rm -rf $(1)/orfs
+	$(TIMED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/rems_trig/config.mk \
+	  WORK_HOME=$(1)/orfs FFE_TAPS=$(FFE_TAPS) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(TILE_DONT_USE)" $(2) \
+	  $(1)/orfs/results/asap7/rems_trig/base/1_2_yosys.v > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	cp $(1)/orfs/results/asap7/rems_trig/base/1_2_yosys.v $(1)/synth.v
+endef
 $(TOP)/synth.v: $(TOP)/synth.sum
 	@echo "== rems_trig: synthesis at $(FFE_TAPS) taps, tiles as black boxes"
-	rm -rf $(TOP)/orfs
-	$(TIMED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/rems_trig/config.mk \
-	  WORK_HOME=$(TOP)/orfs FFE_TAPS=$(FFE_TAPS) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(TILE_DONT_USE)" \
-	  $(TOP_ORFS_RESULTS)/1_2_yosys.v > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
-	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
+	$(call top_synth,$(TOP))
 
 # Copy the tile's LEF without its M5 obstruction
 # The floorplan blocks M5 over each tile instead, so that the global router sees M6 over the tiles whole. The
@@ -129,15 +132,20 @@ $(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.sum
 
 # GDS with the routed tile
 # The tiles' cells come from the tile's own GDS, and the technology file lists the tile's LEF after the cells'.
-$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds
-	@echo "== rems_trig: GDS"
+# $(1) folder of the top's final DEF
+define top_gds
+	@echo "== rems_trig: GDS of $(1)"
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(TOP)/klayout.lyt --lef-files $(TILE_LEFS) $(TOP_VIEW_DIR)/rems_tile.lef --reference-dir $(TOP)
-	$(TIMED) klayout -zz -rd design_name=rems_trig -rd in_def=$(TOP)/final.def -rd in_files="$(TILE_GDS) $(TILE)/final.gds" \
-	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
-	@grep -E '^\[(ERROR|WARNING)\]' $(TOP)/gds.log || true
-	@tail -1 $(TOP)/gds.log
+	  --output $(1)/klayout.lyt --lef-files $(TILE_LEFS) $(TOP_VIEW_DIR)/rems_tile.lef --reference-dir $(1)
+	$(TIMED) klayout -zz -rd design_name=rems_trig -rd in_def=$(1)/final.def -rd in_files="$(TILE_GDS) $(TILE)/final.gds" \
+	  -rd seal_file= -rd out_file=$(1)/final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+	@grep -E '^\[(ERROR|WARNING)\]' $(1)/gds.log || true
+	@tail -1 $(1)/gds.log
+endef
+
+$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds
+	$(call top_gds,$(TOP))
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-route top-eco top-vt-swap top-final top-gds top-early ci-early-top
 top-synth: $(TOP)/synth.v

@@ -12,12 +12,18 @@ four-state:
 	tests/four_state.sh
 
 # Write each netlist from a copy of its database, since the flow may rewrite the database meanwhile.
+# $(1) database, $(2) netlist name in the checks' netlist folder
 define write_netlist
-	@mkdir -p $(CHECKS_OUT)/netlists
-	cp $(1) $(CHECKS_OUT)/netlists/$(2).odb
-	NETLIST_ODB=$(CHECKS_OUT)/netlists/$(2).odb NETLIST_VERILOG=$(CHECKS_OUT)/netlists/$(2).v \
-	  openroad -no_init -exit tests/write_netlist.tcl > $(CHECKS_OUT)/netlists/$(2).log 2>&1 \
-	  || { tail -n 5 $(CHECKS_OUT)/netlists/$(2).log; exit 1; }
+$(call write_netlist_to,$(1),$(CHECKS_OUT)/netlists/$(2))
+endef
+
+# $(1) database, $(2) path of the copy and its netlist, without the extension
+define write_netlist_to
+	@mkdir -p $(patsubst %/,%,$(dir $(2)))
+	cp $(1) $(2).odb
+	NETLIST_ODB=$(2).odb NETLIST_VERILOG=$(2).v \
+	  openroad -no_init -exit tests/write_netlist.tcl > $(2).log 2>&1 \
+	  || { tail -n 5 $(2).log; exit 1; }
 endef
 
 scan-shift-tile:

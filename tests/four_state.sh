@@ -2,12 +2,14 @@
 # Four-state reset simulation
 #
 # Usage: tests/four_state.sh [RTL_FOLDER]
-# RTL_FOLDER holds the files that design.json lists under rtl/ (default rtl). FOUR_STATE_OUT names the output folder.
+# RTL_FOLDER holds the files that the design file lists under rtl/ (default rtl). FOUR_STATE_DESIGN names the design
+# file (design.json), FOUR_STATE_OUT the output folder.
 
 set -u
 cd "$(dirname "$0")/.."
 
 rtl_folder=${1:-rtl}
+design=${FOUR_STATE_DESIGN:-design.json}
 out=${FOUR_STATE_OUT:-build/checks/four_state}
 limit_seconds=${FOUR_STATE_SECONDS:-1200}
 
@@ -22,9 +24,10 @@ for tool in iverilog vvp python3 timeout; do
 done
 
 # list the RTL in design order
+[ -f "$design" ] || fail "$design missing"
 files=$(python3 -c 'import json, sys
-for name in json.load(open("design.json"))["files"]:
-    print(sys.argv[1] + name[3:] if name.startswith("rtl/") else name)' "$rtl_folder") || fail "design.json unreadable"
+for name in json.load(open(sys.argv[2]))["files"]:
+    print(sys.argv[1] + name[3:] if name.startswith("rtl/") else name)' "$rtl_folder" "$design") || fail "$design unreadable"
 for file in $files; do
   [ -f "$file" ] || fail "$file missing"
 done
