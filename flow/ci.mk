@@ -3,16 +3,24 @@
 CI_CORES ?= 8
 CI_SIGNOFF := build/signoff/ci
 
-.PHONY: ci ci-function ci-floorplan ci-early-tile
+.PHONY: ci ci-function ci-function-eco ci-floorplan ci-early-tile
 
 # Run every check that a landing needs
-ci: ci-function ci-tile ci-floorplan ci-early-tile ci-early-top ci-own-checks
+# .ci/run makes two of these at a time, so the function checks of the frozen design and of the ECO's patched copy
+# run beside the tile's flow.
+ci: ci-function ci-tile ci-function-eco ci-floorplan ci-early-tile ci-early-top ci-own-checks
 	@echo "ci: every check passed"
 
 # Check the lock, the design, the bench, coverage and mutants
 ci-function:
 	@echo "== rems_trig: lock, design, bench, coverage, mutants"
 	signoff run signoff/rems_trig.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_SIGNOFF)/function
+
+# The same checks of release 1.5's patched RTL and bench, which make copies to build/ and patches
+# The lock stays the frozen design's: the patched copy is judged against the same locked limits.
+ci-function-eco: eco-src
+	@echo "== rems_trig_eco: lock, design, bench, coverage, mutants of the patched copy"
+	signoff run signoff/rems_trig_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_SIGNOFF)/function_eco
 
 # Hold the placed tile to its floorplan and scan targets
 # The check must also reject a copy of the tile with one pin off its edge and one flip-flop off its chain.
