@@ -10,12 +10,20 @@ The plan was reviewed a second time after the fixes, and the cases found then
 are the rows R2-1 to R2-4. A third review, of the registered strobes and
 local resets that the third pass's layout called for (run records 12 to 14),
 read only the requirements and the changed specification and interface. Its
-cases are the rows R3-1 to R3-8.
+cases are the rows R3-1 to R3-8. A fourth review, of release 1.5's trigger
+holdoff, read only the requirements, the specification and the change to the
+specification and interface, before the patch was written. It found the faults
+R4-1 to R4-5, which the text fixes, and worked the cases R4-6 to R4-19 through
+it, which hold as written.
 
 The rows marked closed are covered by bench runs that passed at 6 taps in
 ``signoff run signoff/rems_trig.toml --only design,bench``, where all twelve
 runs passed. ``make -f tb/bench.mk bench-taps`` ran the same twelve runs at 4
 and 5 taps, and all passed.
+The R4 rows are covered by the patched bench (``eco/holdoff_bench.patch``) in
+``signoff run signoff/rems_trig_eco.toml --only design,bench``, which runs the
+twelve runs of the ECO's design file on the patched RTL; an R4 row is closed
+where those runs passed (run record 37).
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +230,153 @@ and 5 taps, and all passed.
        and its reset from the synchronizer.
      - ``resets_core``, four-state simulation
      - closed
+   * - R4-1
+     - The holdoff's equations set fresh(s) by a commit that acted at edge n+8,
+       one edge early: the commit acts at X+1 and its first new-pattern slot,
+       T0(s) = X-8, is decided at X+3 = n+11, so the commit acted at n+9.
+     - high
+     - fresh(s) is a commit acted at edge n+9, carried by two delay registers to
+       the decision at n+11.
+     - ``holdoff_control`` (commits next to strobes at H = 2)
+     - closed
+   * - R4-2
+     - "With H = 0 the block behaves exactly as release 1.4" did not hold while a
+       holdoff started under an earlier H still runs: a write of 0 does not end
+       it.
+     - medium
+     - The text says that no slot is held off while H = 0 and no holdoff is in
+       progress, so with H = 0 since the core reset the outputs are release
+       1.4's; a holdoff in progress keeps its length.
+     - ``holdoff_timing`` (HOLDOFF written to 0 during a holdoff of 400), the
+       twelve runs at H = 0
+     - closed
+   * - R4-3
+     - Even at H = 0 the register interface is not release 1.4's: ``ID`` reads
+       0x5254_0602, 0x090 is listed and ``STATUS[1]`` reads the holdoff.
+     - low
+     - The specification names these three differences, and the interface gives
+       both ID values.
+     - ``holdoff_registers``, ``registers``
+     - closed
+   * - R4-4
+     - The interface said that ``trig_strobe`` is 1 for every matching slot,
+       which the holdoff breaks.
+     - low
+     - The text names the slots that the holdoff suppresses as the exception.
+     - ``holdoff_timing``
+     - closed
+   * - R4-5
+     - The row for commit and disarm in one write did not say what the write does
+       to a holdoff in progress.
+     - low
+     - The row says that the write ends the holdoff at X+3, as a commit does.
+     - ``holdoff_control`` (disarm during a holdoff with gaps, then a commit)
+     - closed
+   * - R4-6
+     - Commit at, before and after a strobe's edge: the strobes at X+1 and X+2
+       come from the old pattern and obey the holdoff, and the fresh slot at X+3
+       is never held off and ends the holdoff.
+     - none
+     - Holds as written.
+     - ``holdoff_control`` (commits next to strobes at H = 2)
+     - closed
+   * - R4-7
+     - Commit during a holdoff, with a new pattern that matches and with one that
+       matches nothing: the holdoff ends at X+3 and ``STATUS[1]`` reads 0 after
+       it.
+     - none
+     - Holds as written.
+     - ``holdoff_control``
+     - closed
+   * - R4-8
+     - An old-pattern match in flight when a commit acts strobes at X+1 or X+2
+       only if no holdoff holds it.
+     - none
+     - Holds as written.
+     - ``holdoff_control``
+     - closed
+   * - R4-9
+     - Disarm during a holdoff, and disarm then commit: the holdoff runs on over
+       valid slots while disarmed, ``STATUS`` reads 2, ``TRIG_CTRL`` reads 0, and
+       the commit ends it.
+     - none
+     - Holds as written.
+     - ``holdoff_control``, ``holdoff_registers``
+     - closed
+   * - R4-10
+     - Core reset during a holdoff clears L with the armed state at the edge
+       after the first core-reset edge; an APB reset alone leaves the holdoff and
+       ``HOLDOFF`` as they are.
+     - none
+     - Holds as written.
+     - ``holdoff_resets``
+     - closed
+   * - R4-11
+     - The invalid slot of a cursor change inside a holdoff lengthens it by one
+       slot in time and not in valid slots.
+     - none
+     - Holds as written.
+     - ``holdoff_timing`` (cursor changes inside the holdoffs)
+     - closed
+   * - R4-12
+     - H = 0, 1 and 65535 with ``MASK`` = 0 and every slot matching: strobes on
+       every valid slot, on every second one (counts 1, 3, 5, ...), and at counts
+       1 and 65537.
+     - none
+     - Holds as written; the counter starts at 65535 and nothing wraps.
+     - ``holdoff_timing``, ``holdoff_max``
+     - closed
+   * - R4-13
+     - ``HOLDOFF`` written during a holdoff and at the edge of a strobe: the
+       holdoff in progress keeps its length, and a strobe at X+1 or later starts
+       one of the new length.
+     - none
+     - Holds as written.
+     - ``holdoff_timing`` (HOLDOFF written at and just before strobe edges)
+     - closed
+   * - R4-14
+     - Back-to-back matches after a holdoff: the (H+1)-th valid slot strobes and
+       the H-th does not.
+     - none
+     - Holds as written.
+     - ``holdoff_timing`` (matches placed around a holdoff of 5)
+     - closed
+   * - R4-15
+     - The window count wraps at 2^48 during a holdoff; the holdoff does not read
+       it.
+     - none
+     - Holds as written.
+     - ``holdoff_timing`` (count still advances on held slots); the wrap itself
+       is not reached by the bench
+     - open
+   * - R4-16
+     - A slot that the holdoff suppresses gives ``trig_offset`` and
+       ``trig_count`` = 0, and a later strobe's count counts every valid slot.
+     - none
+     - Holds as written.
+     - ``holdoff_timing``
+     - closed
+   * - R4-17
+     - ``STATUS[1]`` read at X returns L[X-1] != 0, so it reads 1 in the access
+       right after a strobe that starts a holdoff.
+     - none
+     - Holds as written.
+     - ``holdoff_registers``, ``holdoff_timing``
+     - closed
+   * - R4-18
+     - An access in the first cycle after each reset reads ``HOLDOFF`` and
+       ``STATUS`` as the reset table gives them.
+     - none
+     - Holds as written.
+     - ``holdoff_resets``
+     - closed
+   * - R4-19
+     - The 34 new flip-flops are scan flip-flops of the top's chains 12 and 14,
+       and the scan ports do not change.
+     - none
+     - Holds as written.
+     - the ECO top's scan shift (``make eco-scan-shift-top``)
+     - open
 
 The review also found these parts of the plan sound: the adder widths at the
 extremes (CTLE 18 bits, FFE 21 bits, S within 24), the slicer with thresholds

@@ -941,3 +941,54 @@ Top    17,000            1,024 pass-through flip-flops, pattern compare, LMS,
                          register bank
 Total  233,000           Twelve tiles and the top
 =====  ================  ============================================================
+
+
+Functional ECO (release 1.5)
+----------------------------
+
+Release 1.5 is made as a functional ECO on release 1.4's final top, so that
+release 1.4 stays buildable stage by stage and the change is small and signed
+off on its own. The tile does not change. The frozen RTL, bench and flow stay
+as release 1.4 has them, and the RTL, model and bench changes are patches that
+the build applies to a copy. The ECO has its own sign-off configuration with
+the top's limits, a frozen table whose start is release 1.4's final top, and
+goals on the size of the patch.
+
+The patched RTL is synthesized with release 1.4's synthesis settings, and that
+netlist is the ECO's reference. Every endpoint of it (the data inputs of the
+flip-flops and clock gates, the tiles' inputs and the output ports) is
+compared with the same endpoint of release 1.4's final top. Both netlists are
+first simulated with the same 4,096 random patterns at their leaves (ports,
+flip-flops, clock gates and tile outputs, matched by name), and an endpoint
+whose patterns differ has changed. Every other endpoint is proved equal by
+ABC's equivalence check on the two cones, or else counts as changed, because
+random patterns seldom reach a decode such as the new register's address.
+The cones of the changed and the new endpoints are then copied from the
+patched synthesis into the top. A copy stops at a start net that ABC proves
+equal to the net being copied, so that logic which the patch left alone is
+shared rather than copied. The gates of the old cones that no longer drive
+anything are removed, walking back from the nets that the endpoints left.
+
+New cells are placed at the mean of the cells that they connect, within the
+fence of their unit, and legalized while every start cell is locked. The fill
+is taken out for this and put back afterwards; where no new cell stands, each
+fill cell returns to its place under its own name. The new flip-flops take
+their clock from the nearest leaf buffer of the free clock tree (one fed
+through buffers alone from the ``clk`` port), so only those leaf nets gain
+sinks. They are stitched into the top's chain of their zone as a walk from
+flip-flop to nearest flip-flop, at the link of the chain that adds the least
+wire, and the scan ports do not change.
+
+The repair then fixes slew, setup and hold at the routed margins of release
+1.4's ECO (10 ps of hold), with every net whose pins the patch left alone and
+every clock driver kept from it, so that it works only on the new logic. The
+route is release 1.4's incremental ECO route: only the nets whose pins changed
+and those whose lower wires (M1, M2 and the vias up to M3) lie near the patch
+are routed again, and every other net, the clock trunk and every unchanged
+clock net among them, keeps its wires and patches. Near the patch means within
+0.5 um of a new or moved cell, or of a start cell with a pin on a net whose
+pins changed (nets of over 40 pins, such as ``scan_en``, aside). The copied
+cones stand denser than release 1.4's delay cells, and a changed net's new
+route meets its start pins from another side than its old wire did; with
+release 1.4's rule alone (0.3 um of new or moved cells) M2 shorts between new
+nets and held wires stayed in the register bank's fence.

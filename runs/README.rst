@@ -450,6 +450,16 @@ and the fix.
      - 0
      - 2,822 um2 (cells)
      - 36_release_1_4
+   * - Release 1.5 function: the patched holdoff RTL and bench, lock, design, bench, coverage and mutants
+     - top (patched RTL)
+     - function only: PASS (twelve runs; 99.4% lines, 99.1% branches; mutants 30 of 30 and 20 of 20)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not built
+     - 37_release_1_5_function
 
 The pictures are ``rems_trig_final.png`` (the final top of run record 36,
 release 1.4, drawn from its DEF by ``flow/scripts/picture.py`` with the

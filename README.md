@@ -141,12 +141,13 @@ KLayout with its Python module (`$PYTHON_EXE`) and Python 3.
 
     make ci
 
-This runs `signoff run --only lock,design,bench,coverage,mutants` on the top,
+This runs `signoff run --only lock,design,bench,coverage,mutants` on the top
+and on release 1.5's patched copy of its RTL and bench (`make eco-src`),
 the tile flow through global placement with its constraint, macro and supply
 checks, the project's floorplan and scan check on the placed tile together with
 a deliberately bad copy that it must reject, `signoff run --early` on the placed
 tile and on the top's netlist, the four-state simulation and the tile's scan
-shift. `.ci/run` calls it.
+shift. `.ci/run` calls it with `-j 2`, so that two of these run at a time.
 
 ## Build
 
