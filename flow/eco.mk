@@ -109,6 +109,8 @@ $(ECO_HANDOFF_WORK).check: $(ECO_HANDOFF_FILES) $(HANDOFF_WORK)/rems_tile.check 
 	@touch $@
 
 # Write and read back every view of the ECO top
+# make handoff writes them too, beside release 1.4's.
+handoff: $(ECO_HANDOFF_WORK).check
 eco-handoff: $(ECO_HANDOFF_WORK).check
 	@echo "eco-handoff: every view of $(ECO_HANDOFF) written and read back"
 	@du -b $(ECO_HANDOFF_FILES) | awk '{printf "eco-handoff: %12d  %s\n", $$1, $$2}'

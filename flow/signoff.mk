@@ -24,16 +24,16 @@ SIGNOFF_STEP_NAMES := tile_gds tile_views top_gds signoff_tile signoff_top scan_
 	flat_timing coupling_bound design_figures floorplan_tile floorplan_top flat_timing_fault coupling_bound_fault \
 	design_figures_fault four_state_fault scan_shift_tile_fault strobe_report strobe_report_fault
 
-# Hand-off views, and the bad views that their check must reject
-SIGNOFF_STEP_NAMES += handoff handoff_fault
-
 # The final stage reports of both levels (worst paths, the top's clock figures at SS, TT and FF), and the ECO's
 # patch check on a bad input
 SIGNOFF_STEP_NAMES += report_tile report_top eco_patch_fault
 
-# Release 1.5: the holdoff ECO on the final top, its sign-off run and hand-off views, and the own checks on it
-SIGNOFF_STEP_NAMES += eco_gds signoff_eco eco_handoff eco_scan_shift_top eco_four_state eco_flat_timing \
+# Release 1.5: the holdoff ECO on the final top, its sign-off run and the own checks on it
+SIGNOFF_STEP_NAMES += eco_gds signoff_eco eco_scan_shift_top eco_four_state eco_flat_timing \
 	eco_coupling_bound eco_design_figures eco_floorplan_top
+
+# Hand-off views of both levels and of the ECO top, and the bad views that their check must reject
+SIGNOFF_STEP_NAMES += handoff handoff_fault
 
 # Build both levels and the ECO top, run the sign-off command on each and then the own checks
 # The top's scan shift took about 25 minutes in Icarus with other runs beside it (run record 18), so it gets an
@@ -51,7 +51,6 @@ signoff:
 
 	$(call signoff_step,signoff_tile,tile_gds,signoff run signoff/rems_tile.toml -j $(THREADS) --out build/signoff/rems_tile)
 	$(call signoff_step,signoff_top,top_gds,signoff run signoff/rems_trig.toml -D tile_views=$(TOP_VIEW_DIR) -j $(THREADS) --out build/signoff/rems_trig)
-	$(call signoff_step,handoff,top_gds,$(MAKE) --no-print-directory handoff)
 
 	$(call signoff_step,scan_shift_tile,tile_gds,$(MAKE) --no-print-directory scan-shift-tile SCAN_TILE_ODB=$(TILE)/final.odb)
 	$(call signoff_step,scan_shift_top,top_gds,SCAN_SHIFT_SECONDS=3600 $(MAKE) --no-print-directory scan-shift-top SCAN_TILE_ODB=$(TILE)/final.odb SCAN_TOP_ODB=$(TOP)/final.odb)
@@ -66,7 +65,6 @@ signoff:
 	$(call signoff_step,design_figures_fault,,$(MAKE) --no-print-directory design-figures-fault)
 	$(call signoff_step,four_state_fault,,$(MAKE) --no-print-directory four-state-fault)
 	$(call signoff_step,scan_shift_tile_fault,tile_gds,$(MAKE) --no-print-directory scan-shift-tile-fault SCAN_TILE_ODB=$(TILE)/final.odb)
-	$(call signoff_step,handoff_fault,handoff,$(MAKE) --no-print-directory handoff-fault)
 	$(call signoff_step,strobe_report,top_gds,$(MAKE) --no-print-directory strobe-report)
 	$(call signoff_step,strobe_report_fault,top_gds,$(MAKE) --no-print-directory strobe-report-fault)
 	$(call signoff_step,report_tile,tile_gds,$(MAKE) --no-print-directory $(TILE)/final_timing.rpt)
@@ -75,7 +73,8 @@ signoff:
 
 	$(call signoff_step,eco_gds,top_gds,$(MAKE) --no-print-directory eco-gds)
 	$(call signoff_step,signoff_eco,eco_gds,signoff run signoff/rems_trig_eco.toml -D tile_views=$(TOP_VIEW_DIR) -j $(THREADS) --out build/signoff/rems_trig_eco)
-	$(call signoff_step,eco_handoff,eco_gds handoff,$(MAKE) --no-print-directory eco-handoff)
+	$(call signoff_step,handoff,top_gds eco_gds,$(MAKE) --no-print-directory handoff)
+	$(call signoff_step,handoff_fault,handoff,$(MAKE) --no-print-directory handoff-fault)
 	$(call signoff_step,eco_scan_shift_top,eco_gds,SCAN_SHIFT_SECONDS=3600 $(MAKE) --no-print-directory eco-scan-shift-top SCAN_TILE_ODB=$(TILE)/final.odb)
 	$(call signoff_step,eco_four_state,,$(MAKE) --no-print-directory eco-four-state)
 	$(call signoff_step,eco_flat_timing,eco_gds,$(MAKE) --no-print-directory eco-flat-timing)
