@@ -992,3 +992,21 @@ cones stand denser than release 1.4's delay cells, and a changed net's new
 route meets its start pins from another side than its old wire did; with
 release 1.4's rule alone (0.3 um of new or moved cells) M2 shorts between new
 nets and held wires stayed in the register bank's fence.
+
+The ECO's own targets are set from the size of the patch before it is built,
+and stand as goals in its sign-off configuration. The cone plan copies 34
+flip-flops and 489 gates (523 cells); the third trial of the ECO, on the same
+plan, added 7 cells more in its repair and removed 285 dead gates of the old
+cones, and routed 1,602 nets again.
+
+=====================  ======  ================================================
+Figure                 Bound   Reason
+=====================  ======  ================================================
+``cells_added``        580     the plan's 523 cells and a tenth more for the
+                               repair's buffers, sizes and hold cells
+``cells_removed``      315     the 285 dead gates of the old cones and a tenth
+                               more
+``nets_rerouted``      4,000   a fifth of the top's nets; the route takes the
+                               changed nets and the nets near the patch and
+                               holds the rest
+=====================  ======  ================================================

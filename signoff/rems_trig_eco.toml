@@ -22,3 +22,22 @@ sdc = ["flow/constraints/rems_trig_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/rems_trig_shift.sdc"]
+
+# Size of the patch, from the cone plan and the third trial of the ECO (Rems-TRIG specification, section
+# Functional ECO (release 1.5))
+[[goal]]
+figure = "cells_added"
+max = 580
+
+[[goal]]
+figure = "cells_removed"
+max = 315
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4000
+
+# What the ECO keeps of release 1.4's final top
+[frozen]
+start = "build/rems_trig/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
