@@ -970,7 +970,10 @@ shared rather than copied. The gates of the old cones that no longer drive
 anything are removed, walking back from the nets that the endpoints left.
 
 New cells are placed at the mean of the cells that they connect, within the
-fence of their unit, and legalized while every start cell is locked. The fill
+fence of their unit, and legalized while every start cell is locked and every
+site under an M1 or M2 wire of a clock net holds a fixed blocker cell, so
+that no new cell stands where a kept clock wire takes the tracks over its
+pins; the blockers go before the route. The fill
 is taken out for this and put back afterwards; where no new cell stands, each
 fill cell returns to its place under its own name. The new flip-flops take
 their clock from the nearest leaf buffer of the free clock tree (one fed
@@ -981,7 +984,12 @@ wire, and the scan ports do not change.
 
 The repair then fixes slew, setup and hold at the routed margins of release
 1.4's ECO (10 ps of hold), with every net whose pins the patch left alone and
-every clock driver kept from it, so that it works only on the new logic. The
+every clock driver kept from it, so that it works only on the new logic. It
+reads every net's parasitics estimated from the placement, since the start's
+SPEF holds no new net and the copied ``HOLDOFF`` bus runs across the die from
+the register bank to the trigger. The data and scan inputs of the registers
+clocked from a leaf net that gained sinks, directly or behind a clock gate,
+are left to the repair too, since the added load clocks them later. The
 route is release 1.4's incremental ECO route: only the nets whose pins changed
 and those whose lower wires (M1, M2 and the vias up to M3) lie near the patch
 are routed again, and every other net, the clock trunk and every unchanged

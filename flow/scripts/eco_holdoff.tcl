@@ -239,7 +239,120 @@ foreach inst $added {
     error "new cell [$inst getName] has no placed neighbour"
   }
 }
+
+# Keep the new cells from under the clock wires
+# A clock net that keeps its pins keeps its wires, and a new cell under its M1 or M2 wire may find no free track to
+# reach its pins. In the fourth trial two M2 shorts between a held clock wire and new nets in the register bank's
+# fence stayed from the router's ninth pass on; both nets' drivers stood under that wire. So every site under an M1
+# or M2 wire of a clock net, or under a via between M1 and M3, takes a fixed blocker cell (fill masters) while the
+# new and repaired cells are legalized, and the blockers go before the route. Placement blockages would not serve:
+# the legalizer ignores them inside a fence (fifth trial).
+set rows [$block getRows]
+set site [[lindex $rows 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set rows_by_y [dict create]
+set first_row_y [[[lindex $rows 0] getBBox] yMin]
+foreach row $rows {
+  set y [[$row getBBox] yMin]
+  dict lappend rows_by_y $y $row
+  set first_row_y [expr {min($first_row_y, $y)}]
+}
+# Sites are keyed by their row's y and their own x
+set blocked [dict create]
+set blocked_rows [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach shape [wire_shapes $net] {
+    if {[lindex $shape 0] in {M1 M2}} {
+      lassign $shape - x_low y_low x_high y_high
+    } elseif {[lindex $shape 0] eq "via" && [lindex $shape 1] in {VIA12 VIA23}} {
+      lassign $shape - - x_low y_low
+      set x_high [expr {$x_low + 1}]
+      set y_high [expr {$y_low + 1}]
+    } else {
+      continue
+    }
+    for {set r [expr {($y_low - $first_row_y) / $row_height}]} {$r <= ($y_high - 1 - $first_row_y) / $row_height} {incr r} {
+      set y [expr {$first_row_y + $r * $row_height}]
+      if {![dict exists $rows_by_y $y]} {
+        continue
+      }
+      foreach row [dict get $rows_by_y $y] {
+        set origin_x [lindex [$row getOrigin] 0]
+        set first [expr {max(0, ($x_low - $origin_x) / $site_width)}]
+        set last [expr {min([$row getSiteCount] - 1, ($x_high - 1 - $origin_x) / $site_width)}]
+        for {set k $first} {$k <= $last} {incr k} {
+          set x [expr {$origin_x + $k * $site_width}]
+          if {![dict exists $blocked "$y $x"]} {
+            dict set blocked "$y $x" 1
+            dict lappend blocked_rows $y $x
+          }
+        }
+      }
+    }
+  }
+}
+set blocker_masters {}
+foreach name [concat $fill_cells FILLERxp5_ASAP7_75t_L] {
+  set master [$db findMaster $name]
+  lappend blocker_masters [list [expr {[$master getWidth] / $site_width}] $master]
+}
+set blocker_masters [lsort -integer -decreasing -index 0 $blocker_masters]
+set blockers {}
+dict for {y xs} $blocked_rows {
+  set orient [[lindex [dict get $rows_by_y $y] 0] getOrient]
+  set xs [lsort -integer $xs]
+  set index 0
+  while {$index < [llength $xs]} {
+    set x [lindex $xs $index]
+    set run 1
+    while {[lindex $xs [expr {$index + $run}]] eq [expr {$x + $run * $site_width}]} {
+      incr run
+    }
+    incr index $run
+    while {$run > 0} {
+      foreach entry $blocker_masters {
+        lassign $entry sites master
+        if {$sites <= $run} {
+          break
+        }
+      }
+      set blocker [odb::dbInst_create $block $master "eco_blocker_[llength $blockers]"]
+      $blocker setOrient $orient
+      $blocker setLocation $x $y
+      $blocker setPlacementStatus FIRM
+      lappend blockers $blocker
+      incr x [expr {$sites * $site_width}]
+      incr run -$sites
+    }
+  }
+}
+puts "eco place: [dict size $blocked] sites under clock wires on M1 and M2 taken by [llength $blockers] blocker cells"
+
+# Count the cells that stand on a blocked site
+proc cells_under_blockers {cells} {
+  global blocked site_width
+  set under 0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+      if {[dict exists $blocked "[$box yMin] $x"]} {
+        incr under
+        break
+      }
+    }
+  }
+  return $under
+}
 legalize_changed_cells
+set under [cells_under_blockers $added]
+puts "eco place: $under of [llength $added] new cells under a clock wire after legalization"
+if {$under > 0} {
+  error "$under new cells stand under a clock wire"
+}
 
 # Clock each new flip-flop from the nearest leaf buffer of the free clock tree
 # A leaf buffer drives flip-flops' clock pins and is fed through buffers alone from the clk port, so no clock
@@ -435,9 +548,50 @@ global_connect
 # they are routed, so the repair reads them as short.
 set hold_margin $routed_hold_margin
 set slew_margin $routed_slew_margin
+
+# Leave the data inputs of the registers behind the clock nets that gained sinks to the repair
+# A leaf net that gains new flip-flops is loaded more, so its registers, and the clock gates and the registers
+# behind them, are clocked later. In the fifth trial that left u_core_regs/thresh2[1], behind a clock gate on such a
+# leaf, with 1.5 ps of hold at FF on its unchanged scan input net, which the repair could not touch. The data and
+# scan inputs of every register clocked from those nets may now take hold cells.
+set freed [dict create]
+set later_registers 0
+set pending [dict keys $clock_sinks]
+set followed [dict create]
+while {[llength $pending] > 0} {
+  set name [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $followed $name]} {
+    continue
+  }
+  dict set followed $name 1
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[regexp {^(DFF|SDF)} $master]} {
+      incr later_registers
+      foreach pin {D SI} {
+        set input [$inst findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          dict set freed [[$input getNet] getName] 1
+        }
+      }
+    } else {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [[$output getNet] getName]
+        }
+      }
+    }
+  }
+}
+puts "eco repair: $later_registers registers behind [dict size $followed] clock nets that gained sinks, [dict size $freed] input nets left to the repair"
 set kept {}
 dict for {name terms} [net_pins] {
-  if {[dict exists $eco_pins $name] && [dict get $eco_pins $name] eq $terms} {
+  if {[dict exists $eco_pins $name] && [dict get $eco_pins $name] eq $terms && ![dict exists $freed $name]} {
     set net [$block findNet $name]
     if {![$net isDoNotTouch]} {
       $net setDoNotTouch 1
@@ -460,6 +614,14 @@ foreach inst $clock_drivers {
   $inst setDoNotTouch 1
 }
 puts "eco repair: [llength $kept] unchanged nets and [llength $clock_drivers] clock drivers kept from the repair"
+
+# Estimate every net's parasitics from the placement for the repair
+# The start's SPEF holds no new net, and on it the repair read each new net as short: in the fifth trial the copied
+# holdoff bus, which runs from the register bank in the west zone to the trigger in the east, kept its drivers
+# unbuffered, and sign-off found 2.3 ns of slew, 102 fF on a driver and setup -609 ps at SS from HOLDOFF to the
+# holdoff counter. The repair now reads every net from its placement, as the top's stages do before their route;
+# the kept nets are timed from the same estimates, and the repair changes none of them.
+estimate_parasitics -placement
 report_misses patched
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
@@ -473,6 +635,20 @@ foreach inst $clock_drivers {
   $inst setDoNotTouch 0
 }
 legalize_changed_cells
+set repaired {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && ![string match eco_blocker_* [$inst getName]]} {
+    lappend repaired $inst
+  }
+}
+set under [cells_under_blockers $repaired]
+puts "eco place: $under of [llength $repaired] new cells under a clock wire after the repair"
+if {$under > 0} {
+  error "$under new cells stand under a clock wire"
+}
+foreach blocker $blockers {
+  odb::dbInst_destroy $blocker
+}
 global_connect
 report_misses repaired
 
