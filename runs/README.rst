@@ -460,6 +460,26 @@ and the fix.
      - not run
      - not built
      - 37_release_1_5_function
+   * - Release 1.5 ECO, trial 4: route near start cells on changed nets, reach 0.5 um
+     - top (ECO)
+     - detailed route stopped in its twelfth pass at 2 shorts between a held clock wire and new nets
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 2 router violations
+     - not built
+     - 38_release_1_5_eco_trials
+   * - Release 1.5 ECO, trial 5: blocker cells under clock wires while legalizing
+     - top (ECO)
+     - routed, 0 router violations; sign-off stopped after electrical and slack failed
+     - -609.1 ps
+     - -3,087 ps
+     - +1.5 ps
+     - 0
+     - 0 (router)
+     - not measured
+     - 38_release_1_5_eco_trials
 
 The pictures are ``rems_trig_final.png`` (the final top of run record 36,
 release 1.4, drawn from its DEF by ``flow/scripts/picture.py`` with the

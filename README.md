@@ -58,6 +58,20 @@ The repository holds no tags, so a release is named by its commit.
 | 1.2 | 0bec8b2 | 1fe9180 | run record 30 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.3 | 4d6b5d9 | 4d6b5d9 | run record 33 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.4 | 41b13ab | 41b13ab (built), 39c5b4e (record, `--release`) | run record 36 | SIGNOFF PASS, `--release` PASS | every design check passed, record failed on the moved figures; after `--record`, `--release` PASS |
+| 1.5 (holdoff ECO) | not made | run records 37, 38 | trials only | release 1.4's tile | `rems_trig_eco`: not signed off; trial 6 of the ECO in run record 38 |
+
+Release 1.5 adds the trigger holdoff (`HOLDOFF` at 0x090, `STATUS[1]`, ID
+revision 0x02; Rems-TRIG specification, section Trigger holdoff (release 1.5))
+as a functional ECO on release 1.4's final top, which stays buildable digest
+for digest: the RTL and bench changes are patches in `eco/` that make applies
+to a copy under `build/`, and `signoff/rems_trig_eco.toml` judges the ECO top
+with the same locked limits, a frozen table on release 1.4's final top and
+goals on the patch's size. The patched RTL and bench pass lock, design,
+bench, coverage and mutants (run record 37). The ECO's trials (run record 38)
+routed clean and kept every other net's wires in trial 5, whose sign-off then
+failed on the unbuffered `HOLDOFF` bus across the die; trial 6 repairs on
+estimated parasitics. Release 1.5 is not made: it needs a sign-off pass of
+the ECO top and then one clean `make signoff`.
 
 Release 1.4 changes only the top's routed ECO: it repairs hold to 10 ps in
 place of 18 ps, from the route's losses measured near the margin (run records
@@ -166,6 +180,9 @@ shift. `.ci/run` calls it with `-j 2`, so that two of these run at a time.
 | `make eco-patch-fault` | the ECO's patch check fed a copy of the route's DEF without its patch rectangles, which it must reject |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, checked (`make handoff-fault` shows the check failing on bad views) |
 | `make -f tb/bench.mk bench-taps` | the bench at 4 and 5 taps |
+| `make eco-src`, `eco-synth`, `eco-plan`, `eco-final`, `eco-gds`, `eco-report` | release 1.5's holdoff ECO: patched copy, its synthesis, the cone plan, the ECO on release 1.4's final top (`build/rems_trig_eco/`), its GDS and final report |
+| `make eco-four-state`, `eco-scan-shift-top`, `eco-floorplan-final`, `eco-flat-timing`, `eco-coupling-bound`, `eco-design-figures`, `eco-handoff` | the own checks and hand-off views of the ECO top (`make handoff` writes the views too, in `build/handoff/rems_trig_1_5/`) |
+| `$PYTHON_EXE flow/scripts/picture_eco.py START_DEF ECO_DEF PNG 1600 build/rems_tile/views/rems_tile.lef` | a picture of the cells that the ECO added and removed |
 
 A stage reruns when the content of its inputs changes. `build/` is a local
 folder and is never committed.
@@ -174,6 +191,18 @@ folder and is never committed.
 
 No sign-off item of release 1.4 is open, and `signoff/pending` holds no row.
 These are open:
+
+- Release 1.5 (the holdoff ECO) is not signed off: trial 6 of run record 38
+  is its latest build. Its patch added 675 cells, over the goal of 580 that
+  the specification set from the cone plan before the trials, because the
+  goal left out the repeaters of the `HOLDOFF` bus across the die.
+- The ECO's detailed route takes 40 to 45 minutes at 8 threads for about
+  3,500 nets (run record 38), as release 1.4's does for 740: the router works
+  through the whole die. No option of this OpenROAD's `detailed_route` limits
+  it to a region (its help lists none), and its maintainers write that it has
+  no traditional ECO router (The-OpenROAD-Project/OpenROAD issue 6773).
+- The count's wrap at 2^48 during a holdoff (design review R4-15) is argued,
+  not reached by a bench run.
 
 - The ECO's detailed route takes as long for 740 nets as release 1.3's did
   for 4,214 and release 1.2's for every signal net (1,503 s, 1,368 s and
