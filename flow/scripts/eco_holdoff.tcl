@@ -635,6 +635,29 @@ foreach inst $clock_drivers {
   $inst setDoNotTouch 0
 }
 legalize_changed_cells
+
+# Put back each resized start cell that the legalizer moved
+# Only new cells take new places. In trial 6 the setup repair upsized two start cells, and the legalizer moved one of
+# them (u_apb_bridge/_320_) a row up, which the frozen placement forbids. Such a cell takes its start master and
+# place back, and the other changed cells are legalized again around it.
+set restored {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $eco_places $name]} {
+    continue
+  }
+  lassign [dict get $eco_places $name] master x y orient
+  if {[[$inst getMaster] getName] ne $master && ([$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient)} {
+    $inst swapMaster [$db findMaster $master]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    lappend restored $name
+  }
+}
+if {[llength $restored] > 0} {
+  legalize_changed_cells
+}
+puts "eco place: [llength $restored] resized start cells that the legalizer moved put back: $restored"
 set repaired {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]] && ![string match eco_blocker_* [$inst getName]]} {
