@@ -375,7 +375,9 @@ where those runs passed (run record 37).
        and the scan ports do not change.
      - none
      - Holds as written.
-     - the ECO top's scan shift (``make eco-scan-shift-top``)
+     - the ECO top's scan shift (``make eco-scan-shift-top``, on trial 5 of
+       run record 38: chains 12 and 14 shift 1,010 and 867 flip-flops with no
+       wrong bit); the release build's shift is still to run
      - open
 
 The review also found these parts of the plan sound: the adder widths at the

@@ -153,7 +153,15 @@ and scan inputs of registers behind such leaf nets to the repair.
 
 ``make eco-floorplan-final`` passed on this database: 16 complete chains hold
 every scan flip-flop, chain 12 with 1,010 elements and chain 14 with 867.
-``make eco-four-state`` passed on the patched RTL.
+``make eco-four-state`` passed on the patched RTL. ``make
+eco-scan-shift-top`` (Icarus, 06:35 to 07:27) passed on this database's
+netlist; the ECO's later trials keep the same chains:
+
+.. code-block:: text
+
+   chain 12 from scan_in[12]: 1010 flip-flops, not inverting, 1320 bits checked, 0 early, 0 wrong
+   chain 14 from scan_in[14]: 867 flip-flops, inverting, 1463 bits checked, 0 early, 0 wrong
+   SCAN-SHIFT PASS
 
 Trial 6
 -------
@@ -175,9 +183,111 @@ estimated parasitics:
    eco route: 1094 nets changed pins (6 clock), 1707 new or changed cells, 2937 nets over them
    eco route: 4031 nets to route, 15934 nets held (319 clock)
 
+The route, and the stage's end (06:29 to 07:08):
+
+.. code-block:: text
+
+   eco repair: 106 registers behind 6 clock nets that gained sinks, 212 input nets left to the repair
+   eco route: global route 1 s, detailed route 2216 s, 0 violations
+   eco held wires: 319 of 325 clock nets kept their pins; 15934 nets held, 0 of them changed
+   eco patches: 36758 in the route's nets, 38170 after the ECO; 28496 on the held nets, 0 nets changed
+
+The detailed route went 2,718, 608 (second pass), 142, 36, 11 and 0
+violations. ``make eco-report`` on the final database:
+
+.. code-block:: text
+
+   top final setup at ss: WNS 13.9 ps, TNS 0.0 ps, 0 failing endpoints
+   top final hold at ff: WNS 5.7 ps, TNS 0.0 ps, 0 failing endpoints
+   top final clock at ss: tile clock pins 304.8 to 309.8 ps, spread 5.1 ps
+   top final port registers at ss: 1324 of 2087 top registers, from -13.5 to +17.0 ps of their mean 437.4 ps
+   top final port registers at tt: 1324 of 2087 top registers, from -11.2 to +13.6 ps of their mean 340.5 ps
+   top final port registers at ff: 1324 of 2087 top registers, from -10.1 to +12.4 ps of their mean 285.1 ps
+   top final setup at ss: u_pattern_trigger/holdoff_left[3]$_SDFFE_PP0P_/QN to u_core_bridge/response_data[1]$_DFFE_PP_/D, slack 13.9 ps
+   top final   launch clock 453.1 ps, cells 649.2 ps, wire 145.4 ps, arrival 1247.7 ps
+   top final   capture clock 386.5 ps, check 17.5 ps, required 1261.6 ps
+
+Against release 1.4 (run record 36): setup at SS +13.9 ps (+72.9), hold at
+FF +5.7 ps (+9.7), tiles' clock pins within 5.1 ps (5.0), port registers
+within 17.0, 13.6 and 12.4 ps of their mean (14.7, 11.5 and 10.4). The
+worst setup path is the new read-back of ``STATUS[1]``: the holdoff counter's
+OR in the trigger, in the east zone, to the core bridge's response register in
+the west, across the die in one cycle. Each of the issue's bars on the ECO
+top is met in the functional mode on this report: setup at least +10 ps at SS,
+hold at least +5 ps at FF, tiles' clock pins within 10 ps at SS and port
+registers within 20 ps of their mean at every corner.
+
 The 146 repeaters of the long nets take the patch to 675 added cells, over
 the goal of 580 that the specification set from the plan before the trials;
 the goal did not foresee the repeaters of a bus across the die. The worst
 hold at FF after the repair (8.3 ps) is on an unchanged path
 (``u_decoded_output/sym_data[25]`` scan input) that the estimated parasitics
 read lower than the start's SPEF (at least 9.7 ps there).
+
+Trial 6 sign-off
+----------------
+
+``signoff run signoff/rems_trig_eco.toml -D tile_views=build/rems_tile/views -j 12 --record`` from 07:17:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 53 s
+   PASS  slack        30 of 30 items passed, 54 s
+   PASS  equiv        6 of 6 items passed, 56 s
+   FAIL  frozen       6 of 7 items passed, 84 s
+           fail placement: 1 changes: u_apb_bridge._320_ (was 22.14 9.18 R0, is 22.14 9.45 MX)
+   PASS  lvs          7 of 7 items passed, 366 s
+   PASS  power        4 of 4 items passed, 578 s
+   PASS  bench        16 of 16 items passed, 683 s
+   PASS  ir           2 of 2 items passed, 742 s
+   PASS  routing      6 of 6 items passed, 767 s
+   PASS  gatesim      24 of 24 items passed, 838 s
+   PASS  rtl          6 of 6 items passed, 858 s
+   PASS  mutants      2 of 2 items passed, 1293 s
+   PASS  drc          3 of 3 items passed, 1505 s
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail cells_added: 675 (at most 580)
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=2882.2 wire_length_um=5.8511e+05 power_mw=134.57 period_ns=0.903 setup_slack_ns=0.01387 hold_slack_ns=0.005742 timed_endpoints=16446 ...
+   SIGNOFF FAIL rems_trig_eco (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults, record
+
+The frozen figures: 675 cells added, 285 removed, 2 resized, 1 moved, 3,655
+nets routed again (goals: at most 580, 315 and 4,000). Every other check
+passed: the gate-level runs of the ECO netlist (the twelve runs, the three
+holdoff runs among them), equivalence with the patched synthesis and with the
+patched RTL, routing, DRC and LVS, and slack in both modes at every corner
+(setup +13.9 ps at SS, hold +5.7 ps at FF, the worst of both modes).
+
+Against release 1.4's top (run record 36): cell area 2,882.2 um2 (2,821.8),
+wire length 585,108 um (569,793), power 134.57 mW (134.44), setup +13.9 ps
+(+72.9), hold +5.7 ps (+9.7). ``--record`` wrote these figures to
+``runs/signoff.csv`` under ``rems_trig_eco``, so that a later build of the
+ECO is compared with them.
+
+The setup repair had upsized two start cells, and the legalizer moved one a
+row up. The flow now puts such a cell back with its start master and place
+and legalizes the other changed cells around it; a scratch session of the ECO
+up to its route (4 threads, 07:22 to 07:26) put back that cell and kept the
+repaired slack:
+
+.. code-block:: text
+
+   eco place: 1 resized start cells that the legalizer moved put back: u_apb_bridge/_320_
+   eco repaired at ss: setup 14.0 ps, hold 27.1 ps
+   eco repaired at ff: setup 237.3 ps, hold 8.3 ps
+   eco patch: 675 cells added, 285 removed, 1 resized
+
+No ECO has been routed with that change yet.
+
+What stays open
+---------------
+
+- The ECO top is not signed off: the fix for the moved start cell is not yet
+  built and routed, and ``cells_added`` (675) misses its goal of 580, which the
+  specification set from the cone plan before the trials. The goal left out
+  the 146 repeaters that the ``HOLDOFF`` bus and the other new nets across the
+  die need; it stands as set.
+- The own checks that read the ECO's sign-off output (flat timing, coupling
+  bound, design figures) and its hand-off views were not run on trial 6.
+- Release 1.5 needs a clean ``make signoff`` at one commit once the ECO top
+  passes.

@@ -480,6 +480,16 @@ and the fix.
      - 0 (router)
      - not measured
      - 38_release_1_5_eco_trials
+   * - Release 1.5 ECO, trial 6: repair on placement parasitics, inputs behind loaded leaves left to it
+     - top (ECO)
+     - sign-off: 28 passed; failed frozen (a resized start cell moved) and goals (675 cells added, at most 580)
+     - +13.9 ps
+     - 0
+     - +5.7 ps
+     - 0
+     - 0
+     - 2,882 um2 (cells)
+     - 38_release_1_5_eco_trials
 
 The pictures are ``rems_trig_final.png`` (the final top of run record 36,
 release 1.4, drawn from its DEF by ``flow/scripts/picture.py`` with the

@@ -58,7 +58,7 @@ The repository holds no tags, so a release is named by its commit.
 | 1.2 | 0bec8b2 | 1fe9180 | run record 30 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.3 | 4d6b5d9 | 4d6b5d9 | run record 33 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.4 | 41b13ab | 41b13ab (built), 39c5b4e (record, `--release`) | run record 36 | SIGNOFF PASS, `--release` PASS | every design check passed, record failed on the moved figures; after `--record`, `--release` PASS |
-| 1.5 (holdoff ECO) | not made | run records 37, 38 | trials only | release 1.4's tile | `rems_trig_eco`: not signed off; trial 6 of the ECO in run record 38 |
+| 1.5 (holdoff ECO) | not made | run records 37, 38 | trials only | release 1.4's tile | `rems_trig_eco`: trial 6 SIGNOFF FAIL (frozen, goals), run record 38 |
 
 Release 1.5 adds the trigger holdoff (`HOLDOFF` at 0x090, `STATUS[1]`, ID
 revision 0x02; Rems-TRIG specification, section Trigger holdoff (release 1.5))
@@ -68,10 +68,15 @@ to a copy under `build/`, and `signoff/rems_trig_eco.toml` judges the ECO top
 with the same locked limits, a frozen table on release 1.4's final top and
 goals on the patch's size. The patched RTL and bench pass lock, design,
 bench, coverage and mutants (run record 37). The ECO's trials (run record 38)
-routed clean and kept every other net's wires in trial 5, whose sign-off then
-failed on the unbuffered `HOLDOFF` bus across the die; trial 6 repairs on
-estimated parasitics. Release 1.5 is not made: it needs a sign-off pass of
-the ECO top and then one clean `make signoff`.
+routed clean and kept every other net's wires from trial 5 on. Trial 6's
+sign-off passed 28 checks, timing, DRC, LVS and the gate-level runs among
+them (setup +13.9 ps at SS, hold +5.7 ps at FF), and failed two: a resized
+start cell that the legalizer moved (the flow now puts it back, not yet
+built) and the goal on added cells (675 against 580). Release 1.5 is not
+made: it needs a sign-off pass of the ECO top and then one clean `make
+signoff`.
+
+![Release 1.5's ECO, trial 6: cells added (red) and removed (blue) over release 1.4's final top](runs/rems_trig_eco.png)
 
 Release 1.4 changes only the top's routed ECO: it repairs hold to 10 ps in
 place of 18 ps, from the route's losses measured near the margin (run records
@@ -193,9 +198,12 @@ No sign-off item of release 1.4 is open, and `signoff/pending` holds no row.
 These are open:
 
 - Release 1.5 (the holdoff ECO) is not signed off: trial 6 of run record 38
-  is its latest build. Its patch added 675 cells, over the goal of 580 that
-  the specification set from the cone plan before the trials, because the
-  goal left out the repeaters of the `HOLDOFF` bus across the die.
+  is its latest build, and its sign-off failed on frozen placement (one
+  resized start cell moved; fixed in the flow, not yet built) and on the goal
+  on added cells: 675 against 580, which the specification set from the cone
+  plan before the trials and which left out the 146 repeaters of the new nets
+  across the die. The own checks that read the ECO's sign-off output were
+  not run on trial 6.
 - The ECO's detailed route takes 40 to 45 minutes at 8 threads for about
   3,500 nets (run record 38), as release 1.4's does for 740: the router works
   through the whole die. No option of this OpenROAD's `detailed_route` limits
