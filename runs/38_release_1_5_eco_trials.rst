@@ -264,6 +264,24 @@ wire length 585,108 um (569,793), power 134.57 mW (134.44), setup +13.9 ps
 ``runs/signoff.csv`` under ``rems_trig_eco``, so that a later build of the
 ECO is compared with them.
 
+``make eco-flat-timing`` on trial 6's sign-off netlist and parasitics with the
+tile's (07:45 to 07:51) passed:
+
+.. code-block:: text
+
+   flat SS func: setup WNS 13.9 ps, TNS 0.0 ps, 0 failing endpoints of 32371
+   flat SS func: setup across a tile edge: 58.2 ps, from u_core_regs/level2[11]$_SDFF_PP0_/QN to g_tile[6].u_tile/level_q[35]$_DFF_P_/D
+   flat SS func: setup inside the top: 13.9 ps, from u_pattern_trigger/holdoff_left[3]$_SDFFE_PP0P_/QN to u_core_bridge/response_data[1]$_DFFE_PP_/D
+   flat FF func: hold WNS 5.7 ps, TNS 0.0 ps, 0 failing endpoints of 31953
+   flat FF shift: hold WNS 5.7 ps, TNS 0.0 ps, 0 failing endpoints of 31953
+   flat_timing: PASS
+
+So hold at FF is +5.7 ps in both modes, flat as through the tile's views.
+
+``make eco-design-figures`` (07:51 to 07:57) passed: the top's utilization
+72.2% with the tiles, and clock ``clk`` at SS 407.9 ps mean insertion over
+2,099 registers.
+
 The setup repair had upsized two start cells, and the legalizer moved one a
 row up. The flow now puts such a cell back with its start master and place
 and legalizes the other changed cells around it; a scratch session of the ECO
@@ -287,7 +305,8 @@ What stays open
   specification set from the cone plan before the trials. The goal left out
   the 146 repeaters that the ``HOLDOFF`` bus and the other new nets across the
   die need; it stands as set.
-- The own checks that read the ECO's sign-off output (flat timing, coupling
-  bound, design figures) and its hand-off views were not run on trial 6.
+- Of the own checks that read the ECO's sign-off output, flat timing and
+  the design figures ran on trial 6 and passed; the coupling bound and the
+  hand-off views were not run.
 - Release 1.5 needs a clean ``make signoff`` at one commit once the ECO top
   passes.
