@@ -202,8 +202,9 @@ These are open:
   resized start cell moved; fixed in the flow, not yet built) and on the goal
   on added cells: 675 against 580, which the specification set from the cone
   plan before the trials and which left out the 146 repeaters of the new nets
-  across the die. The own checks that read the ECO's sign-off output were
-  not run on trial 6.
+  across the die. Of the own checks that read the ECO's sign-off output,
+  flat timing and the design figures passed on trial 6; the coupling bound
+  and the ECO's hand-off views were not run on it.
 - The ECO's detailed route takes 40 to 45 minutes at 8 threads for about
   3,500 nets (run record 38), as release 1.4's does for 740: the router works
   through the whole die. No option of this OpenROAD's `detailed_route` limits
