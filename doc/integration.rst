@@ -187,7 +187,9 @@ Drive ``clk`` of each copy with its own channel's divided core clock, 1/24 of th
 symbol rate, the same clock that launches the interpolator's samples and
 captures ``pass_out`` and ``sym_data``. The block has no divider, so no faster
 clock or phase reaches it. ``pclk`` (100 MHz) may be shared by the four copies,
-and it is asynchronous to every ``clk``.
+and it is asynchronous to every ``clk``. Either clock may stop while no reset
+is asserted. The block keeps its state, and an access completes once both
+clocks run.
 
 The clock trees of a copy are built and balanced inside it, from the port to
 every register, the tiles' included. Their insertion delay at the port is in
@@ -258,10 +260,10 @@ resets synchronously, so both clocks must run while either reset is asserted.
 Reset        Minimum length          Effect
 ===========  ======================  ==========================================
 ``rst_n``    8 pclk cycles (80 ns)   Clears the core's registers. ``sym_*``
-                                     and ``trig_*`` are 0 from the third rising
-                                     ``clk`` edge after ``rst_n`` falls (one
-                                     edge later in silicon). The pass-through
-                                     bus keeps running.
+                                     and ``trig_*`` are 0 from the fourth
+                                     rising ``clk`` edge after ``rst_n`` falls
+                                     (one edge later in silicon). The
+                                     pass-through bus keeps running.
 ``presetn``  4 pclk cycles (40 ns)   Clears the pclk side of the APB bridge.
 ===========  ======================  ==========================================
 

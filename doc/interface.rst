@@ -19,34 +19,34 @@ by a register. Budgets are the delays outside the block, counted from the clock
 reference that the Rems-TRIG specification defines under Timing budgets.
 Inputs have a minimum delay of 0.
 
-===============  ===  =====  =====  ========  ===============  ===========
-Port             Dir  Width  Edge   Clock     Budget           Reset value
-===============  ===  =====  =====  ========  ===============  ===========
+===============  ===  =====  =====  ========  =========================================  ===========
+Port             Dir  Width  Edge   Clock     Budget                                     Reset value
+===============  ===  =====  =====  ========  =========================================  ===========
 ``clk``          in   1      west             period 903 ps
-``rst_n``        in   1      west   async     at least 80 ns
+``rst_n``        in   1      west   async     at least 8 pclk cycles (80 ns at 100 MHz)
 ``smp_data``     in   192    west   clk       in 406 ps
 ``smp_valid``    in   1      west   clk       in 406 ps
 ``pass_in``      in   512    west   clk       in 361 ps
-``pass_out``     out  512    east   clk       out 452 ps       not reset
-``sym_data``     out  48     east   clk       out 361 ps       0
-``sym_valid``    out  1      east   clk       out 361 ps       0
-``trig_strobe``  out  1      north  clk       out 497 ps       0
-``trig_offset``  out  5      north  clk       out 497 ps       0
-``trig_count``   out  48     north  clk       out 497 ps       0
-``pclk``         in   1      south            period 10 ns
-``presetn``      in   1      south  async     at least 40 ns
+``pass_out``     out  512    east   clk       out 452 ps                                 not reset
+``sym_data``     out  48     east   clk       out 361 ps                                 0
+``sym_valid``    out  1      east   clk       out 361 ps                                 0
+``trig_strobe``  out  1      north  clk       out 497 ps                                 0
+``trig_offset``  out  5      north  clk       out 497 ps                                 0
+``trig_count``   out  48     north  clk       out 497 ps                                 0
+``pclk``         in   1      south            period 10 ns or longer
+``presetn``      in   1      south  async     at least 4 pclk cycles (40 ns at 100 MHz)
 ``apb_sel``      in   1      south  pclk      in 4.0 ns
 ``apb_enable``   in   1      south  pclk      in 4.0 ns
 ``apb_write``    in   1      south  pclk      in 4.0 ns
 ``apb_addr``     in   12     south  pclk      in 4.0 ns
 ``apb_wdata``    in   32     south  pclk      in 4.0 ns
-``apb_rdata``    out  32     south  pclk      out 4.0 ns       0
-``apb_ready``    out  1      south  pclk      out 4.0 ns       0
-``apb_slverr``   out  1      south  pclk      out 4.0 ns       0
+``apb_rdata``    out  32     south  pclk      out 4.0 ns                                 0
+``apb_ready``    out  1      south  pclk      out 4.0 ns                                 0
+``apb_slverr``   out  1      south  pclk      out 4.0 ns                                 0
 ``scan_en``      in   1      south  both      half the period
 ``scan_in``      in   16     south  both      half the period
 ``scan_out``     out  16     south  both      half the period
-===============  ===  =====  =====  ========  ===============  ===========
+===============  ===  =====  =====  ========  =========================================  ===========
 
 ``sym_data``, ``sym_valid``, ``trig_strobe``, ``trig_offset`` and
 ``trig_count`` are 0 from the edge after the first core-reset edge, which the
@@ -220,15 +220,18 @@ commit and a disarm act at X+1. The Rems-TRIG specification, section Transfers
 between the clocks, derives these edges.
 
 ``apb_ready`` is a one-cycle pulse, raised after the whole four-phase handshake
-has finished. An access takes about 8 pclk cycles, and the count depends on the
-phase of the two clocks, so a master must wait for ``apb_ready``. ``apb_rdata``
+has finished. In RTL simulation the master samples ``apb_ready`` by the seventh
+pclk edge after P, so an access takes at most 8 pclk cycles with its setup
+phase, and up to 10 in silicon. The count depends on the phase of the two
+clocks, so a master must wait for ``apb_ready``. ``apb_rdata``
 is valid with ``apb_ready`` on a read and 0 otherwise. ``apb_slverr`` is valid
 with ``apb_ready`` and 0 otherwise. Only one access is in flight at any time, so
 two APB accesses never meet.
 
-After ``presetn`` rises, the earliest P is the third pclk edge. From the third
-pclk edge after ``presetn`` falls until the pclk side leaves reset,
-``apb_ready`` is 0 and no access is accepted.
+After ``presetn`` rises, the earliest P is the third pclk edge. ``apb_ready``
+can still be 1 after the first and the second pclk edge after ``presetn``
+falls, so a master can sample it at the second and the third. From then until
+the pclk side leaves reset, ``apb_ready`` is 0 and no access is accepted.
 
 
 Requests that meet
@@ -266,12 +269,16 @@ resource. Core edge X is that of the APB access, as above.
        may end either way, with ``apb_slverr`` = 1 and no effect or as a
        normal access. The order is free. Later accesses are normal.
    * - ``presetn`` falls during an access
-     - ``apb_ready`` may still be seen at the first two pclk edges after
-       ``presetn`` falls, before the synchronizer puts the pclk side into
-       reset. Otherwise no ``apb_ready`` is returned for the access. If edge
-       P had passed, its core effect (a write, commit or disarm) may or may
-       not take place, and the order is free. Software must repeat the access
-       after the reset. If P had not passed, the access has no effect.
+     - ``apb_ready`` can still be 1 after the first and the second pclk edge
+       after ``presetn`` falls, before the synchronizer puts the pclk side
+       into reset, so a master can sample it at the second and the third,
+       and it then ends the access. Otherwise no ``apb_ready`` is returned
+       for the access before the reset. If edge P had passed, its core
+       effect (a write, commit or disarm) may or may not take place, and the
+       order is free. Software must repeat the access after the reset. If P
+       had not passed, the access has no effect. A master that holds the
+       access phase through the reset has it taken again as a new access,
+       with P at the third pclk edge after ``presetn`` rises.
    * - Configuration write while windows are in flight
      - Each slot uses the value at a fixed edge of its own. The first slot that
        uses a value written at X is given in the next table.

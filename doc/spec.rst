@@ -487,12 +487,12 @@ may end either way, with ``apb_slverr`` and no effect or as a normal access.
 Transfers between the clocks
 ----------------------------
 
-``pclk`` (100 MHz) is asynchronous to ``clk``. Every APB access, to a listed or
-an unlisted address, is carried to the core domain by a four-phase request and
-acknowledge, with address, data and direction held for the whole handshake.
-Every register of the register bank is in the core domain. Each side sees the
-reset state of the other through a two-flop synchronizer, and the core side
-serves no request while either side is in reset.
+``pclk`` (100 MHz or slower) is asynchronous to ``clk``. Every APB access, to a
+listed or an unlisted address, is carried to the core domain by a four-phase
+request and acknowledge, with address, data and direction held for the whole
+handshake. Every register of the register bank is in the core domain. Each side
+sees the reset state of the other through a two-flop synchronizer, and the core
+side serves no request while either side is in reset.
 
 The access is timed from the pclk edge P. P is the first rising pclk edge at
 which ``apb_sel`` and ``apb_enable`` are both sampled high while the pclk side is
@@ -512,9 +512,10 @@ access starts. The Rems-TRIG interface, section APB timing, gives the timing at
 the ports.
 
 An access that meets the core reset never hangs the bus. It completes with
-``apb_slverr`` = 1, ``apb_rdata`` = 0 and no effect, except close to either edge
-of the reset, where the outcome is free. The outcome of every request that can
-meet another is listed in the Rems-TRIG interface, section Requests that meet.
+``apb_slverr`` = 1, ``apb_rdata`` = 0 and no effect, except in the two windows
+that the Rems-TRIG interface gives in section Requests that meet, where the
+outcome is free. The outcome of every request that can meet another is listed
+in the Rems-TRIG interface, section Requests that meet.
 
 
 Scan and clock gating
