@@ -187,11 +187,7 @@ the 5% derates, the uncertainties and the port budgets are those of the top's
 own sign-off. Each corner and mode has a session of its own, two of them at a
 time (``FLAT_JOBS``). A session takes about 3 minutes and under 6 GB.
 
-The sequential cells are read from a copy in which the clock gate
-``ICGx1_ASAP7_75t_L`` is mended. With its test enable held at 1 in shift
-mode, the condition on its falling arc turns off its rising arc in OpenSTA,
-and the registers behind every gate would be left untimed. The copy drops that
-condition.
+The cells are read as the kit ships them.
 
 Each session reports the WNS and TNS of setup and hold, and the worst path of
 each kind: inside a tile, across a tile's edge (including from one tile to

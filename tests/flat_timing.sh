@@ -30,7 +30,7 @@ fail() {
 }
 
 # find the tools and inputs
-for tool in sta perl timeout; do
+for tool in sta timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 missing=0
@@ -47,10 +47,8 @@ for mode in $modes; do
 done
 [ "$missing" -eq 0 ] || fail "inputs missing"
 
-# list the Liberty files and mend the clock gate
+# list the Liberty files
 # Where the kit ships two releases of a file (SIMPLE RVT at FF), the first by name is the one of the other groups.
-# With its test enable held at 1, ICGx*'s conditional falling arc turns off the unconditional rising one, so the
-# gate passes no rising edge and its registers are left untimed in shift. The copy drops that arc's condition.
 rm -rf "$out"
 mkdir -p "$out/liberty"
 for corner in $corners; do
@@ -63,11 +61,7 @@ for corner in $corners; do
     done
     source_file=$(ls "$library"/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_*.lib 2> /dev/null | sort | head -n 1)
     [ -n "$source_file" ] || fail "no SEQ $flavour Liberty file at $corner in $library"
-    copy="$out/liberty/$(basename "$source_file")"
-    perl -0pe 's/(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$1/g' "$source_file" > "$copy" \
-      || fail "cannot copy $source_file"
-    cmp -s "$source_file" "$copy" && fail "the clock gate arc was not found in $source_file"
-    libraries+=("$copy")
+    libraries+=("$source_file")
   done
   echo "${libraries[*]}" > "$out/liberty/$corner.list"
 done

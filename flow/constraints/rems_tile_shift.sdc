@@ -6,9 +6,13 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold scan enable high
-# Scan enable is high for the whole shift, so every scan flip-flop takes its scan input and the clock gates stay open.
-set_case_analysis 1 [get_ports scan_en]
+# Hold the scan flip-flops' scan enables high
+# scan_en is high for the whole shift, so every scan flip-flop takes its scan input. The value is held on the
+# flip-flops' SE pins and not on the port, because on a clock gate's SE pin it makes the condition of the
+# ICGx1_ASAP7_75t_L falling arc, (ENA) + (!ENA * SE), true, which turns off the gate's rising arc in OpenSTA and
+# leaves every register behind the gate unclocked. The clock gates' test enables keep no case value, so the
+# gates pass the clock, and scan_en is timed from its port to them.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "direction == input && lib_pin_name == SE"]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

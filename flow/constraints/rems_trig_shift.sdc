@@ -6,9 +6,13 @@ create_clock -name clk -period 10000 [get_ports clk]
 # APB clock, asynchronous to clk
 create_clock -name pclk -period 10000 [get_ports pclk]
 
-# Scan enable on
-# Every chain shifts, so the functional capture paths through the scan multiplexers are not timed here.
-set_case_analysis 1 [get_ports scan_en]
+# Hold the scan flip-flops' scan enables high
+# Every chain shifts, so every scan flip-flop takes its scan input. The value is held on the flip-flops' SE pins and
+# not on the scan_en port, because on a clock gate's SE pin it makes the condition of the ICGx1_ASAP7_75t_L falling
+# arc, (ENA) + (!ENA * SE), true, which turns off the gate's rising arc in OpenSTA and leaves every register behind
+# the gate unclocked. The clock gates' test enables keep no case value, so the gates pass the clock, and
+# scan_en is timed from its port to them.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "direction == input && lib_pin_name == SE"]
 
 source [file join [file dirname [info script]] rems_trig_common.sdc]
 
