@@ -11,7 +11,7 @@ rems_tile,period_ns,0.903
 rems_tile,power_mw,9.33563
 rems_tile,setup_slack_ns,0.040606
 rems_tile,synth_cells,17516
-rems_tile,timed_endpoints,4544
+rems_tile,timed_endpoints,4548
 rems_tile,wire_length_um,96429.5
 rems_trig,bench_cycles,12000
 rems_trig,bench_symbols_per_cycle,24
