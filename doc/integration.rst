@@ -325,12 +325,15 @@ which you must cover at chip level or accept.
   netlist by the spread between its late and early paths to an output
   (26.5 ps for hold at SS into ``sym_data[22]`` on run 22's top).
 * The models hold the functional mode with ``scan_en`` at 0. Time scan shift
-  with the netlists, SPEF and ``LEVEL_shift.sdc``. In that mode OpenSTA
-  leaves 280 scan inputs of the tile untimed, and 2,467 endpoints of the top
-  in run record 36 (2,463 in run 22: 409 scan inputs, 2,052 configuration
-  and tap pins of the tiles and 2 others). OpenSTA finds no path at all into these scan inputs in that mode,
-  for example from one register-file word to the next, and the cause has not
-  been traced. The functional mode times the same scan inputs for hold.
+  with the netlists, SPEF and ``LEVEL_shift.sdc``. These hold the scan
+  flip-flops' SE pins at 1 and leave the clock gates' test enables free, so
+  that OpenSTA with the kit's cells passes the clock through every
+  ``ICGx1_ASAP7_75t_L``: in that mode every endpoint of the tile has a check,
+  and every endpoint of the top but the first flip-flops of the two reset
+  synchronizers, whose inputs have a maximum delay and no hold check by
+  design (run record 39). Do not hold ``scan_en`` itself at 1 in shift
+  constraints of your own: on a gate's SE pin the value turns off the gate's
+  rising arc in OpenSTA and leaves every register behind the gate unclocked.
 * ``rst_n`` and ``presetn`` have setup values only, from a bound of one period
   of their own clock, and no hold check.
 * Paths inside the block are not in the models. The sign-off of run record

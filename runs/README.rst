@@ -490,6 +490,16 @@ and the fix.
      - 0
      - 2,882 um2 (cells)
      - 38_release_1_5_eco_trials
+   * - Release 1.4.1: release 1.4's layout rebuilt, shift constraints that leave every clock gate open
+     - both
+     - sign-off and ``--release`` PASS at both levels; every own step of the two levels passed
+     - +72.9 ps
+     - 0
+     - +9.7 ps
+     - 0
+     - 0
+     - 2,822 um2 (cells)
+     - 39_release_1_4_1_shift_constraints
 
 The pictures are ``rems_trig_final.png`` (the final top of run record 36,
 release 1.4, drawn from its DEF by ``flow/scripts/picture.py`` with the

@@ -11,16 +11,16 @@ twelve identical tiles (`rems_tile`, two symbol positions each) and a top
 
 ![Routed top: two rows of six tiles, the spine between them, the west and east zones](runs/rems_trig_final.png)
 
-Release 1.4 (design and flow of commit 41b13ab, built at that commit, run
-record 36) is the signed-off design. `make signoff` on an empty build folder
-gave `SIGNOFF PASS rems_tile`, and every check of the top passed but the
-record, which compared the top's figures with release 1.3's and failed on the
-cell area that the smaller routed hold margin takes back; the other 24 of the
-make's 25 steps passed. The top's figures were then recorded from that build (the commits up
-to 39c5b4e change only the record and this README), and `signoff run
---release` passed at both levels on the build's databases. The top's clock is
-a trunk drawn from the floorplan: a binary tree of BUFx16f from the centre of
-the spine, on wide M6 and M7, with eight taps at the same depth and wire
+Release 1.4.1 (commit a13d7e6, run record 39) is the signed-off design. It is
+release 1.4's layout (design and flow of commit 41b13ab, run record 36),
+rebuilt on an empty build folder of a new machine with every stage digest of
+release 1.4, and signed off with the scan shift constraints of both levels
+mended, so that OpenSTA with the kit's cells passes the clock through every
+clock gate in shift: `signoff run` and `signoff run --release` gave SIGNOFF
+PASS at both levels on that build, and every own step of `make signoff` for
+the two levels passed on it. The hand-off views differ from release 1.4's
+only in `LEVEL_shift.sdc`. The top's clock is a trunk drawn from the
+floorplan: a binary tree of BUFx16f from the centre of the spine, on wide M6 and M7, with eight taps at the same depth and wire
 length, and local trees under the taps (Rems-TRIG specification, section
 Clocks, modes and corners). The tiles' clock pins lie within 5.0 ps of each
 other at SS, 307.8 ps after the port, and the port registers within 14.7 ps
@@ -31,9 +31,9 @@ over new or changed cells, and keeps the wires and patches of the other
 and hold +13.3 ps at FF, the top setup +72.9 ps and hold +9.7 ps, with no
 router violation and DRC and LVS clean at both levels. The top holds 2,067
 delay cells (5,647 in release 1.1) in 2,822 um2 of cells at 134.44 mW with
-every tile (3,133.5 um2 and 136.4 mW). Beside the sign-off, on the same build,
-flat timing of both netlists passed (setup +40.6 ps at SS, hold +9.7 ps at
-FF), as did the design figures, the top's scan shift through all sixteen
+every tile (3,133.5 um2 and 136.4 mW). Beside the sign-off, on the same
+build, flat timing of both netlists in both modes passed (setup +40.6 ps at
+SS, hold +9.7 ps at FF), as did the design figures, the top's scan shift through all sixteen
 chains and the bound on the coupling of the top's M6 over the tiles (setup
 inside the tile +21.3 ps at SS). Clean builds of one commit give identical
 stage databases (runs 15 and 17, run records 29 and 30), and release 1.4's
@@ -58,7 +58,25 @@ The repository holds no tags, so a release is named by its commit.
 | 1.2 | 0bec8b2 | 1fe9180 | run record 30 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.3 | 4d6b5d9 | 4d6b5d9 | run record 33 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.4 | 41b13ab | 41b13ab (built), 39c5b4e (record, `--release`) | run record 36 | SIGNOFF PASS, `--release` PASS | every design check passed, record failed on the moved figures; after `--record`, `--release` PASS |
+| 1.4.1 | a13d7e6 (release 1.4's layout, shift constraints mended) | see run record 39 | run record 39 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.5 (holdoff ECO) | not made | run records 37, 38 | trials only | release 1.4's tile | `rems_trig_eco`: trial 6 SIGNOFF FAIL (frozen, goals), run record 38 |
+
+Release 1.4.1 changes only the scan shift constraints of both levels, which
+no layout stage reads: they hold the scan flip-flops' SE pins at 1 in place
+of the `scan_en` port, so that the value no longer reaches the clock gates'
+test enables, where it turned off each gate's rising arc in OpenSTA and left
+the registers behind it unclocked with the kit's cells. With the kit's cells
+the tile had 280 endpoints without a check in shift and the top 2,467; with
+the mended constraints the tile has none and the top the two reset
+synchronizers' first flip-flops, which have none by design, and the newly
+timed paths have hold +14.1 ps (tile) and +9.7 ps (top) at FF (run record
+39). The sign-off command times the gated registers in either case, since
+it drops that arc's condition in its own copy of the cells: its slacks are
+the same before and after at every endpoint, and the mend adds the clock
+gates' test enables as endpoints (4 in the tile, 16 in the top). The build
+was started at commit 1f5f52e on an empty build folder, and the sign-off runs
+and own steps were made at a13d7e6, which adds the tile's recorded figures
+and a report script.
 
 Release 1.5 adds the trigger holdoff (`HOLDOFF` at 0x090, `STATUS[1]`, ID
 revision 0x02; Rems-TRIG specification, section Trigger holdoff (release 1.5))
@@ -120,31 +138,31 @@ a review or a failing test.
 
 ## Targets and results
 
-The figures are release 1.4's (run record 36, commit 41b13ab), but where a row
-names another run.
+The figures are release 1.4.1's (run record 39, commit a13d7e6, on a build of
+release 1.4's layout), but where a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tiles' clock pins (trunk) | within 10 ps of each other at SS | 302.9 to 307.8 ps, spread 5.0 ps | run record 36 |
-| Insertion at the tiles' pins (trunk) | at most 350 ps at SS | 307.8 ps (release 1.1's tree: 513.4 ps) | run record 36 |
-| Port registers (trunk) | within 20 ps of their mean at every corner | -12.0 to +14.7 ps at SS, -10.3 to +11.5 at TT, -9.4 to +10.4 at FF, by `report_top.tcl` | run record 36 |
-| ECO's delay cells and hold buffers | at most half of run 22's 2,830 and about 600 | 53 delay cells and no hold buffer (release 1.3: 1,164 and 6, at a routed hold margin of 18 ps) | run record 36 |
-| Delay cells in the final top | (run 22: 5,647) | 2,067 (HB1 to HB4, by `power_groups.py`), 0.50 mW against 1.21 | run record 36 |
-| Top's cell area and power | below run 22's 3,133.5 um2 and 136.4 mW | 2,822 um2 and 134.44 mW (sign-off) | run record 36 |
-| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +40.6 ps, top +72.9 ps at sign-off | run record 36 |
-| Hold at SS and FF | 8 ps uncertainty | tile +13.3 ps, top +9.7 ps at sign-off (FF) | run record 36 |
-| Port skew | port registers within 5% of the period (45.2 ps) of the mean | tile 8.3 ps, top 14.3 ps | run record 36 |
+| Tiles' clock pins (trunk) | within 10 ps of each other at SS | 302.9 to 307.8 ps, spread 5.0 ps | run record 39 |
+| Insertion at the tiles' pins (trunk) | at most 350 ps at SS | 307.8 ps (release 1.1's tree: 513.4 ps) | run record 39 |
+| Port registers (trunk) | within 20 ps of their mean at every corner | -12.0 to +14.7 ps at SS, -10.3 to +11.5 at TT, -9.4 to +10.4 at FF, by `report_top.tcl` | run record 39 |
+| ECO's delay cells and hold buffers | at most half of run 22's 2,830 and about 600 | 53 delay cells and no hold buffer (release 1.3: 1,164 and 6, at a routed hold margin of 18 ps) | run record 39 |
+| Delay cells in the final top | (run 22: 5,647) | 2,067 (HB1 to HB4, by `power_groups.py`), 0.50 mW against 1.21 | run record 39 |
+| Top's cell area and power | below run 22's 3,133.5 um2 and 136.4 mW | 2,822 um2 and 134.44 mW (sign-off) | run record 39 |
+| Core clock at SS, setup | 903 ps, 27 ps uncertainty, 5% OCV | tile +40.6 ps, top +72.9 ps at sign-off | run record 39 |
+| Hold at SS and FF | 8 ps uncertainty | tile +13.3 ps, top +9.7 ps at sign-off (FF) | run record 39 |
+| Port skew | port registers within 5% of the period (45.2 ps) of the mean | tile 8.3 ps, top 14.3 ps | run record 39 |
 | Throughput | 24 symbols per cycle, no stall | 24.0 (`workload` run) | bench in sign-off |
 | Pass-through bus | exactly two cycles, data unchanged | checked in every cycle of every run | bench |
-| SLVT share | at most 32% of cells | tile 2.5%, top 0.0% | run record 36 |
-| Tile utilization | 52% | 53.9% routed | run record 36 |
-| Tile die | at most 4,830 um2, about 1:1.5 | 56.43 x 83.70 um (4,723 um2), 1:1.48 | run record 36 |
-| Top die | at most 84,700 um2, about 2.5:1 | 463.70 x 180.36 um (83,633 um2), 2.57:1 | run record 36 |
+| SLVT share | at most 32% of cells | tile 2.5%, top 0.0% | run record 39 |
+| Tile utilization | 52% | 53.9% routed | run record 39 |
+| Tile die | at most 4,830 um2, about 1:1.5 | 56.43 x 83.70 um (4,723 um2), 1:1.48 | run record 39 |
+| Top die | at most 84,700 um2, about 2.5:1 | 463.70 x 180.36 um (83,633 um2), 2.57:1 | run record 39 |
 | Channels and spine | at most 12 um | channels 10.03 um, spine 11.88 um | run 07 (floorplan unchanged) |
-| Clock slew | 60 ps at TT | tile 16.6 ps, top 36.8 ps | run record 36 |
-| Routing | no overflow, no violation | both levels 0 overflow and 0 router violations; DRC and LVS pass at both levels | run record 36 |
-| Static drop | 3% (1% tile, 2% top) | tile 0.148%, top 1.346% (worst rail) | run record 36 |
-| Power | reported | tile 9.34 mW, top 134.44 mW with every tile | run record 36 |
+| Clock slew | 60 ps at TT | tile 16.6 ps, top 36.8 ps | run record 39 |
+| Routing | no overflow, no violation | both levels 0 overflow and 0 router violations; DRC and LVS pass at both levels | run record 39 |
+| Static drop | 3% (1% tile, 2% top) | tile 0.148%, top 1.346% (worst rail) | run record 39 |
+| Power | reported | tile 9.34 mW, top 134.44 mW with every tile | run record 39 |
 | Tile size | 25,000 cells planned | 18,785 cells routed; the plan is corrected, nothing added | runs 01, 22 |
 | Top size | 17,000 cells planned | 19,228 cells placed | run record 29 |
 | Mutants, coverage | 26 of 30 and 14 of 20 caught; 90% lines and branches | 30 of 30 and 20 of 20; 99.3% lines, 99.0% branches | Rems-TRIG verification |
@@ -194,7 +212,7 @@ folder and is never committed.
 
 ## Open items
 
-No sign-off item of release 1.4 is open, and `signoff/pending` holds no row.
+No sign-off item of release 1.4.1 is open, and `signoff/pending` holds no row.
 These are open:
 
 - Release 1.5 (the holdoff ECO) is not signed off: trial 6 of run record 38
