@@ -12,7 +12,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # ICGx1_ASAP7_75t_L falling arc, (ENA) + (!ENA * SE), true, which turns off the gate's rising arc in OpenSTA and
 # leaves every register behind the gate unclocked. The clock gates' test enables keep no case value, so the
 # gates pass the clock, and scan_en is timed from its port to them.
-set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "direction == input && lib_pin_name == SE"]
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
+  -filter "direction == input && lib_pin_name == SE"]
+if {[llength $scan_enables] > 0} {
+  # scan_en is 1 for the whole shift, as above. A netlist before scan insertion has no scan flip-flop, and none is held.
+  set_case_analysis 1 $scan_enables
+}
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -12,7 +12,12 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 # arc, (ENA) + (!ENA * SE), true, which turns off the gate's rising arc in OpenSTA and leaves every register behind
 # the gate unclocked. The clock gates' test enables keep no case value, so the gates pass the clock, and
 # scan_en is timed from its port to them.
-set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "direction == input && lib_pin_name == SE"]
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
+  -filter "direction == input && lib_pin_name == SE"]
+if {[llength $scan_enables] > 0} {
+  # scan_en is 1 for the whole shift, as above. A netlist before scan insertion has no scan flip-flop, and none is held.
+  set_case_analysis 1 $scan_enables
+}
 
 source [file join [file dirname [info script]] rems_trig_common.sdc]
 
