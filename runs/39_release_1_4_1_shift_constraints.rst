@@ -28,7 +28,8 @@ Between 1f5f52e and a13d7e6 only ``runs/signoff.csv`` (the tile's timed
 endpoints, 4,544 to 4,548, written by ``signoff run signoff/rems_tile.toml
 --only timing --record``) and ``flow/scripts/report_untimed.tcl`` (a report,
 below) were added. The sign-off runs and own steps below were made at
-a13d7e6 on this build.
+a13d7e6 and, after CI failed on the shift constraints of the synthesized
+top, again at 3249782, which is release 1.4.1, all on this build.
 
 Endpoints without a check in shift
 ----------------------------------
@@ -84,13 +85,13 @@ endpoint in shift, as this report does.
 Sign-off
 --------
 
-At a13d7e6 on this build, each run with its own output folder:
+First at a13d7e6 on this build, each run with its own output folder:
 
 * ``signoff run signoff/rems_tile.toml -j 4 --out build/signoff/rems_tile``
   (15:25 to 15:40 UTC; started on the working tree whose content a13d7e6
   then committed, the recorded tile row included) and ``signoff run
   signoff/rems_tile.toml --release -j 4 --out
-  build/signoff/rems_tile_release`` (15:46 to 16:00 UTC, at a13d7e6);
+  build/signoff/rems_tile_release`` (15:46 to 16:00 UTC);
 * ``signoff run signoff/rems_trig.toml -D tile_views=build/rems_tile/views
   -j 6 --out build/signoff/rems_trig`` and the same with ``--release`` into
   ``build/signoff/rems_trig_release``, side by side (16:22 to 16:53 UTC).
@@ -116,39 +117,99 @@ Every figure but ``timed_endpoints`` equals release 1.4's. The top's
 stands. The clocks check times the port registers of the shift mode as
 before (1,323 on ``clk`` and 81 on ``pclk`` at the top, 294 in the tile).
 
+CI on a fresh clone of bf3626d (the documents of these runs) then failed in
+``make ci-early-top``, the early check of the top on its synthesized
+netlist, which has no scan flip-flop yet: the case value matched no pin, and
+the exceptions check gave ``1 of 11 exceptions match no path in any mode:
+set_case_analysis at flow/constraints/rems_trig_shift.sdc:15``. Commit
+3249782 sets the case value only where the netlist holds ``SDF*`` cells, in
+both levels' files; ``make ci-early-top`` then passed (exceptions 3 of 3).
+On a scan-inserted netlist the files hold the same pins as before.
+
+The four runs were made again at 3249782, side by side on the same
+databases (from 17:17 UTC; tile at ``-j 3``, top at ``-j 4``). The tile's
+two are release 1.4.1's; the top's two failed:
+
+.. code-block:: text
+
+   SIGNOFF PASS rems_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rems_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults   (--release)
+   SIGNOFF FAIL rems_trig (not signed off): 28 passed; failed: levels, record; ...
+           fail rems_tile: no run of its own has judged this GDS; see 'signoff help levels'
+           fail power_mw: 22.408, recorded as 134.44 (within 2.69)
+
+Both failed on the same two checks: started beside the tile's run, they
+read the tile's output folder while that run had emptied it, so the levels
+check found no tile run and the power check counted the twelve tiles without
+their power. The two top runs were made again once the tile's runs had ended
+(18:01 to 18:31 UTC, ``-j 5`` each), and these are release 1.4.1's:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1828 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... cell_area_um2=2821.8 wire_length_um=5.6979e+05 power_mw=134.44 period_ns=0.903 setup_slack_ns=0.072872 hold_slack_ns=0.0097 timed_endpoints=16326 exceptions=11 excepted_endpoints=2334 max_delays_ns=27.258
+   SIGNOFF PASS rems_trig: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rems_trig: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (--release)
+
+Against the ``--only timing`` runs before the mend, the shift mode's slacks
+of these runs are again unchanged at every endpoint, at SS and FF, with the
+clock gates' 4 and 16 SE pins added, and ``report_untimed.tcl`` with the
+files of 3249782 gives the lists and worst slacks above.
+
 Own steps
 ---------
 
 The steps of ``make signoff`` for the two levels, each by its own make target
-at a13d7e6 on this build (``make signoff`` itself also builds and signs off
-release 1.5's ECO top, which is not part of this release):
+on this build (``make signoff`` itself also builds and signs off release
+1.5's ECO top, which is not part of this release). All passed at a13d7e6.
+At 3249782 every step was run again but three: ``report_tile`` was up to
+date, and ``report_top`` and ``eco_patch_fault`` were not run, because their
+targets depend on the top's stage databases, whose make stamps list
+``rems_trig_shift.sdc`` (no stage reads it), so make would have run the top's
+stages again. Their inputs (the final and routed databases, the functional
+constraints and their scripts) are unchanged since a13d7e6.
 
 .. code-block:: text
 
-   four_state             pass   112 s
-   four_state_fault       pass   109 s
-   floorplan_tile         pass
-   scan_shift_tile        pass    45 s
-   scan_shift_tile_fault  pass     2 s
-   report_tile            pass    27 s
-   floorplan_top          pass
-   strobe_report          pass    30 s
-   strobe_report_fault    pass    52 s
-   report_top             pass    48 s
-   eco_patch_fault        pass    13 s
-   flat_timing            pass   324 s
-   coupling_bound         pass    79 s
-   design_figures         pass    70 s
-   flat_timing_fault      pass   327 s
-   coupling_bound_fault   pass
-   design_figures_fault   pass    18 s
-   handoff                pass   595 s   (make build/handoff/work/rems_tile.check build/handoff/work/rems_trig.check)
-   handoff_fault          pass    38 s
-   scan_shift_top         pass  1536 s   (16 chains, 15,737 flip-flops)
+   step                   a13d7e6        3249782
+   four_state             pass   112 s   pass   100 s
+   four_state_fault       pass   109 s   pass    99 s
+   floorplan_tile         pass           pass
+   floorplan_top          pass           pass
+   scan_shift_tile        pass    45 s   pass    55 s
+   scan_shift_tile_fault  pass     2 s   pass
+   report_tile            pass    27 s   up to date
+   report_top             pass    48 s   not run
+   strobe_report          pass    30 s   pass    27 s
+   strobe_report_fault    pass    52 s   pass    48 s
+   eco_patch_fault        pass    13 s   not run
+   flat_timing            pass   324 s   pass   136 s   (FLAT_JOBS=4 at 3249782)
+   coupling_bound         pass    79 s   pass    66 s
+   design_figures         pass    70 s   pass    49 s
+   flat_timing_fault      pass   327 s   pass   271 s
+   coupling_bound_fault   pass           pass
+   design_figures_fault   pass    18 s   pass    15 s
+   handoff                pass   595 s   pass   478 s
+   handoff_fault          pass    38 s   pass    30 s
+   scan_shift_top         pass  1536 s   pass  1425 s   (16 chains, 15,737 flip-flops)
+
+The hand-off at 3249782 ran as ``make
+/var/cache/rems-trig/build/handoff/work/rems_tile.check
+/var/cache/rems-trig/build/handoff/work/rems_trig.check
+HANDOFF_BUILD=/var/cache/rems-trig/build
+HANDOFF_OUT=/var/cache/rems-trig/build/handoff``, the build folder named by its
+own path, so that make reads the final databases as they stand and does not
+run the top's stages again; at a13d7e6 it ran as ``make
+build/handoff/work/rems_tile.check build/handoff/work/rems_trig.check``
+(``make handoff`` also writes release 1.5's ECO views, which need the ECO
+build).
 
 Flat timing now reads the kit's sequential Liberty files as shipped (it
 edited a copy of them before, to work round the same arc). Both netlists
-with both SPEF files, in both modes:
+with both SPEF files, in both modes, at 3249782 (the same lines at
+a13d7e6):
 
 .. code-block:: text
 
@@ -164,9 +225,9 @@ with both SPEF files, in both modes:
    flat FF shift: hold inside the top: 9.7 ps, from u_lms_update/g_acc[3].value[4]$_SDFF_PP0_/QN to u_lms_update/g_acc[2].value[1]$_SDFF_PP0_/SI
    flat FF shift: 2 endpoints without a check: u_apb_reset_sync/first$_DFF_P_/D, u_core_reset_sync/first$_DFF_P_/D
 
-The hand-off views were written again from the mended constraints, and
+The hand-off views were written again from the constraints of 3249782, and
 their check read each mode's SDC back onto the netlist and SPEF and gave the
-database's figures (``check LEVEL MODE`` lines):
+database's figures (``check LEVEL MODE`` lines, the same at a13d7e6):
 
 .. code-block:: text
 
@@ -185,10 +246,16 @@ levels equal release 1.4's.
 Not done
 --------
 
-* No clean ``make signoff`` at one commit: its steps were run one by one
-  at a13d7e6 on the build that 1f5f52e made, and the build itself was made
-  by ``make tile-gds views`` and ``make top-gds``. ``make signoff`` also
-  runs release 1.5's ECO steps, which fail as run record 38 records.
+* No clean ``make signoff`` at one commit: the build was made at 1f5f52e by
+  ``make tile-gds views`` and ``make top-gds``, and the sign-off runs and
+  own steps were run one by one on it, at a13d7e6 and again at 3249782.
+  ``make signoff`` also runs release 1.5's ECO steps, which fail as run
+  record 38 records.
+* At 3249782, ``report_top`` and ``eco_patch_fault`` were not run and
+  ``report_tile`` was up to date (above); they passed at a13d7e6.
+* The top's stages list ``rems_trig_shift.sdc`` in their make stamps though
+  none reads it, so on this build a later ``make top-gds`` runs every top
+  stage again (with the same digests, as no stage reads the file).
 * The top's ``timed_endpoints`` row of ``runs/signoff.csv`` still holds
   release 1.4's 16,310.
 * Release 1.5's ECO top was not built again; its configuration reads the

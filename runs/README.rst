@@ -492,7 +492,7 @@ and the fix.
      - 38_release_1_5_eco_trials
    * - Release 1.4.1: release 1.4's layout rebuilt, shift constraints that leave every clock gate open
      - both
-     - sign-off and ``--release`` PASS at both levels; every own step of the two levels passed
+     - sign-off and ``--release`` PASS at both levels at 3249782; own steps of the two levels passed (two only at a13d7e6)
      - +72.9 ps
      - 0
      - +9.7 ps

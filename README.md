@@ -11,18 +11,20 @@ twelve identical tiles (`rems_tile`, two symbol positions each) and a top
 
 ![Routed top: two rows of six tiles, the spine between them, the west and east zones](runs/rems_trig_final.png)
 
-Release 1.4.1 (commit a13d7e6, run record 39) is the signed-off design. It is
+Release 1.4.1 (commit 3249782, run record 39) is the signed-off design. It is
 release 1.4's layout (design and flow of commit 41b13ab, run record 36),
 rebuilt on an empty build folder of a new machine with every stage digest of
 release 1.4, and signed off with the scan shift constraints of both levels
 mended, so that OpenSTA with the kit's cells passes the clock through every
 clock gate in shift: `signoff run` and `signoff run --release` gave SIGNOFF
-PASS at both levels on that build, and every own step of `make signoff` for
-the two levels passed on it. The hand-off views differ from release 1.4's
-only in `LEVEL_shift.sdc`. The top's clock is a trunk drawn from the
-floorplan: a binary tree of BUFx16f from the centre of the spine, on wide M6 and M7, with eight taps at the same depth and wire
-length, and local trees under the taps (Rems-TRIG specification, section
-Clocks, modes and corners). The tiles' clock pins lie within 5.0 ps of each
+PASS at both levels on that build, and the own steps of `make signoff` for
+the two levels passed on it (two that read no shift constraints, the top's
+final report and the ECO patch check's fault, only at the commit before).
+The hand-off views differ from release 1.4's only in `LEVEL_shift.sdc`. The
+top's clock is a trunk drawn from the floorplan: a binary tree of BUFx16f
+from the centre of the spine, on wide M6 and M7, with eight taps at the same
+depth and wire length, and local trees under the taps (Rems-TRIG
+specification, section Clocks, modes and corners). The tiles' clock pins lie within 5.0 ps of each
 other at SS, 307.8 ps after the port, and the port registers within 14.7 ps
 of their mean at SS, 11.5 ps at TT and 10.4 ps at FF. The routed ECO repairs
 hold to 10 ps, routes again only the 740 nets whose pins changed or that lie
@@ -58,7 +60,7 @@ The repository holds no tags, so a release is named by its commit.
 | 1.2 | 0bec8b2 | 1fe9180 | run record 30 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.3 | 4d6b5d9 | 4d6b5d9 | run record 33 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.4 | 41b13ab | 41b13ab (built), 39c5b4e (record, `--release`) | run record 36 | SIGNOFF PASS, `--release` PASS | every design check passed, record failed on the moved figures; after `--record`, `--release` PASS |
-| 1.4.1 | a13d7e6 (release 1.4's layout, shift constraints mended) | 037c88d | run record 39 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
+| 1.4.1 | 3249782 (release 1.4's layout, shift constraints mended) | DOCS_COMMIT | run record 39 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.5 (holdoff ECO) | not made | run records 37, 38 | trials only | release 1.4's tile | `rems_trig_eco`: trial 6 SIGNOFF FAIL (frozen, goals), run record 38 |
 
 Release 1.4.1 changes only the scan shift constraints of both levels, which
@@ -75,8 +77,9 @@ it drops that arc's condition in its own copy of the cells: its slacks are
 the same before and after at every endpoint, and the mend adds the clock
 gates' test enables as endpoints (4 in the tile, 16 in the top). The build
 was started at commit 1f5f52e on an empty build folder, and the sign-off runs
-and own steps were made at a13d7e6, which adds the tile's recorded figures
-and a report script.
+and own steps were made at 3249782, which adds the tile's recorded figures,
+a report script and, for netlists before scan insertion, which hold no scan
+flip-flop, a shift SDC that holds no pin.
 
 Release 1.5 adds the trigger holdoff (`HOLDOFF` at 0x090, `STATUS[1]`, ID
 revision 0x02; Rems-TRIG specification, section Trigger holdoff (release 1.5))
@@ -138,7 +141,7 @@ a review or a failing test.
 
 ## Targets and results
 
-The figures are release 1.4.1's (run record 39, commit a13d7e6, on a build of
+The figures are release 1.4.1's (run record 39, commit 3249782, on a build of
 release 1.4's layout), but where a row names another run.
 
 | Target | Specification | Measured | Run |
