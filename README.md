@@ -60,7 +60,7 @@ The repository holds no tags, so a release is named by its commit.
 | 1.2 | 0bec8b2 | 1fe9180 | run record 30 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.3 | 4d6b5d9 | 4d6b5d9 | run record 33 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.4 | 41b13ab | 41b13ab (built), 39c5b4e (record, `--release`) | run record 36 | SIGNOFF PASS, `--release` PASS | every design check passed, record failed on the moved figures; after `--record`, `--release` PASS |
-| 1.4.1 | 3249782 (release 1.4's layout, shift constraints mended) | DOCS_COMMIT | run record 39 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
+| 1.4.1 | 3249782 (release 1.4's layout, shift constraints mended) | f316db7 | run record 39 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.5 (holdoff ECO) | not made | run records 37, 38 | trials only | release 1.4's tile | `rems_trig_eco`: trial 6 SIGNOFF FAIL (frozen, goals), run record 38 |
 
 Release 1.4.1 changes only the scan shift constraints of both levels, which
