@@ -30,16 +30,16 @@ rems_trig,timed_endpoints,16310
 rems_trig,wire_length_um,569793
 rems_trig_eco,bench_cycles,12000
 rems_trig_eco,bench_symbols_per_cycle,24
-rems_trig_eco,cell_area_um2,2882.23
+rems_trig_eco,cell_area_um2,2882.22
 rems_trig_eco,core_area_um2,82938.2
 rems_trig_eco,die_area_um2,83632.6
 rems_trig_eco,excepted_endpoints,2430
 rems_trig_eco,exceptions,11
-rems_trig_eco,hold_slack_ns,0.005742
+rems_trig_eco,hold_slack_ns,0.005631
 rems_trig_eco,max_delays_ns,27.2575
 rems_trig_eco,period_ns,0.903
 rems_trig_eco,power_mw,134.567
-rems_trig_eco,setup_slack_ns,0.01387
+rems_trig_eco,setup_slack_ns,0.013522
 rems_trig_eco,synth_cells,10106
-rems_trig_eco,timed_endpoints,16446
-rems_trig_eco,wire_length_um,585108
+rems_trig_eco,timed_endpoints,16462
+rems_trig_eco,wire_length_um,585086
