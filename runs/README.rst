@@ -500,6 +500,16 @@ and the fix.
      - 0
      - 2,822 um2 (cells)
      - 39_release_1_4_1_shift_constraints
+   * - Release 1.5 ECO built on an empty folder at 45880d0, moved start cell put back
+     - top (ECO)
+     - SIGNOFF OPEN: 29 passed, goals open (675 cells added, at most 580); figures recorded
+     - +13.5 ps
+     - 0
+     - +5.6 ps
+     - 0
+     - 0
+     - 2,882 um2 (cells)
+     - 40_release_1_5_eco_rebuilt
 
 The pictures are ``rems_trig_final.png`` (the final top of run record 36,
 release 1.4, drawn from its DEF by ``flow/scripts/picture.py`` with the

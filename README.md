@@ -42,8 +42,8 @@ stage databases (runs 15 and 17, run records 29 and 30), and release 1.4's
 tile and its top up to the route are release 1.3's, digest for digest, built
 on a new machine that held no earlier build.
 
-What stays open is listed under Open items, and `signoff/pending` holds no
-row.
+What stays open is listed under Open items. `signoff/pending` holds one
+row, release 1.5's goal on added cells.
 
 ![Clock nets of the final top of run record 36 (release 1.4): the trunk on M6 (red) and M7 (yellow) along the spine, the local trees of the end zones on M4 and M5 (blue) and M2 and M3 (green)](runs/rems_trig_clock.png)
 
@@ -61,7 +61,7 @@ The repository holds no tags, so a release is named by its commit.
 | 1.3 | 4d6b5d9 | 4d6b5d9 | run record 33 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.4 | 41b13ab | 41b13ab (built), 39c5b4e (record, `--release`) | run record 36 | SIGNOFF PASS, `--release` PASS | every design check passed, record failed on the moved figures; after `--record`, `--release` PASS |
 | 1.4.1 | 3249782 (release 1.4's layout, shift constraints mended) | f316db7 | run record 39 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
-| 1.5 (holdoff ECO) | not made | run records 37, 38 | trials only | release 1.4's tile | `rems_trig_eco`: trial 6 SIGNOFF FAIL (frozen, goals), run record 38 |
+| 1.5 (holdoff ECO) | not made | run records 37, 38, 40 | ECO top built at 45880d0 | release 1.4's tile | `rems_trig_eco`: SIGNOFF OPEN (goal on added cells), run record 40 |
 
 Release 1.4.1 changes only the scan shift constraints of both levels, which
 no layout stage reads: they hold the scan flip-flops' SE pins at 1 in place
@@ -88,16 +88,20 @@ for digest: the RTL and bench changes are patches in `eco/` that make applies
 to a copy under `build/`, and `signoff/rems_trig_eco.toml` judges the ECO top
 with the same locked limits, a frozen table on release 1.4's final top and
 goals on the patch's size. The patched RTL and bench pass lock, design,
-bench, coverage and mutants (run record 37). The ECO's trials (run record 38)
-routed clean and kept every other net's wires from trial 5 on. Trial 6's
-sign-off passed 28 checks, timing, DRC, LVS and the gate-level runs among
-them (setup +13.9 ps at SS, hold +5.7 ps at FF), and failed two: a resized
-start cell that the legalizer moved (the flow now puts it back, not yet
-built) and the goal on added cells (675 against 580). Release 1.5 is not
-made: it needs a sign-off pass of the ECO top and then one clean `make
-signoff`.
+bench, coverage and mutants (run record 37). The ECO top built on an empty
+folder at 45880d0 (run record 40) gives SIGNOFF OPEN: 29 checks pass, the
+frozen table, timing (setup +13.5 ps at SS, hold +5.6 ps at FF), DRC, LVS,
+equivalence and the gate-level runs among them, and the goal on added cells
+fails: 675 against 580, the cone plan's 523 cells, 146 repeaters in the new
+nets across the die and 6 hold buffers. That row stands in `signoff/pending`,
+and `runs/signoff.csv` holds this build's figures. The ECO's own checks
+(scan shift, four-state, floorplan, flat timing, coupling bound, design
+figures, hand-off views) passed on that build, and at 19084d1, with the
+build's figures recorded, the ECO's sign-off passes the record check and
+stays OPEN on the goal alone. Release 1.5 is not made: the ECO top is not
+signed off.
 
-![Release 1.5's ECO, trial 6: cells added (red) and removed (blue) over release 1.4's final top](runs/rems_trig_eco.png)
+![Release 1.5's ECO of run record 40: cells added (red) and removed (blue) over release 1.4's final top](runs/rems_trig_eco.png)
 
 Release 1.4 changes only the top's routed ECO: it repairs hold to 10 ps in
 place of 18 ps, from the route's losses measured near the margin (run records
@@ -215,17 +219,25 @@ folder and is never committed.
 
 ## Open items
 
-No sign-off item of release 1.4.1 is open, and `signoff/pending` holds no row.
-These are open:
+No sign-off item of release 1.4.1 is open. `signoff/pending` holds one row,
+for release 1.5. These are open:
 
-- Release 1.5 (the holdoff ECO) is not signed off: trial 6 of run record 38
-  is its latest build, and its sign-off failed on frozen placement (one
-  resized start cell moved; fixed in the flow, not yet built) and on the goal
-  on added cells: 675 against 580, which the specification set from the cone
-  plan before the trials and which left out the 146 repeaters of the new nets
-  across the die. Of the own checks that read the ECO's sign-off output,
-  flat timing and the design figures passed on trial 6; the coupling bound
-  and the ECO's hand-off views were not run on it.
+- Release 1.5 (the holdoff ECO) is not signed off. Its goal on added cells is
+  missed: 675 cells against at most 580 (run record 40). The goal was set
+  from the cone plan (523 cells) before the ECO was built, with a tenth more
+  for the repair; the design repair adds 146 repeaters in 36 new nets that
+  cross the die from the register bank in the west zone to the trigger in
+  the east, the copied `HOLDOFF` bus among them, and 6 hold buffers. The
+  goal stands as set and the miss is in `signoff/pending`.
+- A `make signoff` of 45880d0 on two other machines gave the ECO top setup
+  +45.0 ps at SS, against +13.5 ps on run record 40's build of the same
+  commit and +13.9 ps on trial 6 (run record 38); the record check failed on
+  it there. The cause is not found: the tile's stages up to the global route
+  and the ECO's plan and start extraction repeat at 4 threads here, and the
+  top's stages and the ECO stage were built only at 8 threads (run record
+  40).
+- No single `make signoff` has been run with the figures of run record 40 in
+  `runs/signoff.csv`; its steps were run one by one on that build.
 - The ECO's detailed route takes 40 to 45 minutes at 8 threads for about
   3,500 nets (run record 38), as release 1.4's does for 740: the router works
   through the whole die. No option of this OpenROAD's `detailed_route` limits
