@@ -8,7 +8,9 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 
-OPENROAD := openroad -exit -no_init -threads $(THREADS)
+# Every OpenROAD session runs in the fixed context that flow/scripts/openroad_session.sh gives it: OpenMP's thread
+# count set to THREADS, no variable but those the scripts read, address randomization off, empty input.
+OPENROAD := flow/scripts/openroad_session.sh $(THREADS)
 TIMED := /usr/bin/time -f 'elapsed %e s, peak %M kB'
 
 # Stamp a stage's inputs by content
@@ -34,7 +36,8 @@ FORCE:
 # Tile
 
 TILE := build/rems_tile
-TILE_SHARED := flow/scripts/load.tcl flow/rems_tile/settings.tcl flow/constraints/rems_tile_func.sdc
+TILE_SHARED := flow/scripts/load.tcl flow/rems_tile/settings.tcl flow/constraints/rems_tile_func.sdc \
+	flow/scripts/openroad_session.sh
 include flow/rems_tile/rtl.mk
 
 # Synthesis in ORFS

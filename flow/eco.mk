@@ -121,7 +121,8 @@ eco-handoff: $(ECO_HANDOFF_WORK).check
 ECO_START := $(TOP)/final.odb
 ECO_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib* $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*
 $(ECO)/plan.sum: $(ECO)/synth.v $(ECO_START) FORCE
-	$(call stamp,$@,$(ECO)/synth.v $(TOP)/final.def $(TOP_VIEWS) flow/scripts/eco_dump.tcl flow/scripts/eco_cones.py)
+	$(call stamp,$@,$(ECO)/synth.v $(TOP)/final.def $(TOP_VIEWS) flow/scripts/eco_dump.tcl flow/scripts/eco_cones.py \
+	  flow/scripts/openroad_session.sh)
 $(ECO)/edits.txt: $(ECO)/plan.sum
 	@echo "== rems_trig_eco: cone plan"
 	@mkdir -p $(ECO)/cones

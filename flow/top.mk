@@ -2,7 +2,7 @@
 
 TOP := build/rems_trig
 TOP_STAGES := flow/scripts/load.tcl flow/rems_trig/settings.tcl flow/constraints/rems_trig_func.sdc \
-	flow/constraints/rems_trig_shift.sdc flow/constraints/rems_trig_common.sdc
+	flow/constraints/rems_trig_shift.sdc flow/constraints/rems_trig_common.sdc flow/scripts/openroad_session.sh
 TOP_RTL = rtl/rems_pkg.sv $(filter-out rtl/rems_pkg.sv,$(wildcard rtl/*.sv))
 PLACED_VIEWS := $(TILE)/placed_views
 
