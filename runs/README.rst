@@ -510,6 +510,16 @@ and the fix.
      - 0
      - 2,882 um2 (cells)
      - 40_release_1_5_eco_rebuilt
+   * - Every OpenROAD session in a fixed context (fded8ef), make signoff at make's defaults
+     - tile, top, top (ECO)
+     - tile and top: every stage digest of release 1.4.1, tile SIGNOFF PASS; ECO top: two builds in two contexts alike through the incremental global route and into the detailed route, stopped there, not signed off
+     - not timed (ECO)
+     - not timed
+     - not timed
+     - 0 (ECO global route)
+     - not run
+     - not measured
+     - 41_fixed_session_context
 
 The pictures are ``rems_trig_final.png`` (the final top of run record 36,
 release 1.4, drawn from its DEF by ``flow/scripts/picture.py`` with the

@@ -61,7 +61,7 @@ The repository holds no tags, so a release is named by its commit.
 | 1.3 | 4d6b5d9 | 4d6b5d9 | run record 33 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
 | 1.4 | 41b13ab | 41b13ab (built), 39c5b4e (record, `--release`) | run record 36 | SIGNOFF PASS, `--release` PASS | every design check passed, record failed on the moved figures; after `--record`, `--release` PASS |
 | 1.4.1 | 3249782 (release 1.4's layout, shift constraints mended) | f316db7 | run record 39 | SIGNOFF PASS, `--release` PASS | SIGNOFF PASS, `--release` PASS |
-| 1.5 (holdoff ECO) | not made | run records 37, 38, 40 | ECO top built at 45880d0 | release 1.4's tile | `rems_trig_eco`: SIGNOFF OPEN (goal on added cells), run record 40 |
+| 1.5 (holdoff ECO) | not made | run records 37, 38, 40, 41 | ECO top built at 45880d0; not yet built in the fixed session context of fded8ef | release 1.4's tile | `rems_trig_eco`: SIGNOFF OPEN (goal on added cells), run record 40 |
 
 Release 1.4.1 changes only the scan shift constraints of both levels, which
 no layout stage reads: they hold the scan flip-flops' SE pins at 1 in place
@@ -98,8 +98,14 @@ and `runs/signoff.csv` holds this build's figures. The ECO's own checks
 (scan shift, four-state, floorplan, flat timing, coupling bound, design
 figures, hand-off views) passed on that build, and at 19084d1, with the
 build's figures recorded, the ECO's sign-off passes the record check and
-stays OPEN on the goal alone. Release 1.5 is not made: the ECO top is not
-signed off.
+stays OPEN on the goal alone. That flow gave other ECO tops from the same
+inputs on other machines and under `make signoff` (setup +45.0 and +51.6 ps
+at SS), following OpenMP's thread count and the make target that ran the
+session. From fded8ef every OpenROAD session runs in a fixed context (see
+Build); both levels built so are release 1.4.1's, digest for digest, and the
+ECO top built so has not yet been signed off or recorded (run record 41).
+The figures above are run record 40's. Release 1.5 is not made: the ECO top
+is not signed off.
 
 ![Release 1.5's ECO of run record 40: cells added (red) and removed (blue) over release 1.4's final top](runs/rems_trig_eco.png)
 
@@ -214,6 +220,12 @@ shift. `.ci/run` calls it with `-j 2`, so that two of these run at a time.
 | `make eco-four-state`, `eco-scan-shift-top`, `eco-floorplan-final`, `eco-flat-timing`, `eco-coupling-bound`, `eco-design-figures`, `eco-handoff` | the own checks and hand-off views of the ECO top (`make handoff` writes the views too, in `build/handoff/rems_trig_1_5/`) |
 | `$PYTHON_EXE flow/scripts/picture_eco.py START_DEF ECO_DEF PNG 1600 build/rems_tile/views/rems_tile.lef` | a picture of the cells that the ECO added and removed |
 
+Every OpenROAD session of the Makefiles runs through
+`flow/scripts/openroad_session.sh`, which gives it one context wherever and
+by whichever target it runs: OpenMP's thread count set to `THREADS`, an
+environment of only the variables that the Tcl scripts read with a fixed
+`PATH`, locale and time zone, address randomization off and empty input.
+Run record 41's builds are at make's defaults (`THREADS=4`, `ROUTE_THREADS=8`); earlier records are at 8 and 8.
 A stage reruns when the content of its inputs changes. `build/` is a local
 folder and is never committed.
 
@@ -229,15 +241,14 @@ for release 1.5. These are open:
   cross the die from the register bank in the west zone to the trigger in
   the east, the copied `HOLDOFF` bus among them, and 6 hold buffers. The
   goal stands as set and the miss is in `signoff/pending`.
-- A `make signoff` of 45880d0 on two other machines gave the ECO top setup
-  +45.0 ps at SS, against +13.5 ps on run record 40's build of the same
-  commit and +13.9 ps on trial 6 (run record 38); the record check failed on
-  it there. The cause is not found: the tile's stages up to the global route
-  and the ECO's plan and start extraction repeat at 4 threads here, and the
-  top's stages and the ECO stage were built only at 8 threads (run record
-  40).
-- No single `make signoff` has been run with the figures of run record 40 in
-  `runs/signoff.csv`; its steps were run one by one on that build.
+- The ECO top differed from one clean build of 45880d0 and 17ec192 to the
+  next (setup +13.5, +45.0 and +51.6 ps at SS from the same inputs), so
+  `make signoff` failed its record check elsewhere. The flow now runs every
+  OpenROAD session in a fixed context (fded8ef); the tile and the top built
+  so are release 1.4.1's, digest for digest (run record 41). The ECO top has
+  not yet been built by `make signoff` in that context, signed off or
+  recorded: `runs/signoff.csv` and the hand-off views `rems_trig_1_5` hold
+  run record 40's build, and no second machine has built it.
 - The ECO's detailed route takes 40 to 45 minutes at 8 threads for about
   3,500 nets (run record 38), as release 1.4's does for 740: the router works
   through the whole die. No option of this OpenROAD's `detailed_route` limits
